@@ -1,0 +1,343 @@
+Crystal processor specification
+===============================
+
+The crystal processor takes digitized light-sharing events from four PET
+detector blocks, finds the crystal in which each gamma interacted, splits
+inter-crystal scatter into two sub-events, and sends one record per event to
+the coincidence packetizer. It also counts one 32x32 Anger flood map per block.
+Each block is an 8x8 LYSO crystal array read by a 4x4 SiPM array through light
+sharing.
+
+The block is one flat hardened macro in IHP SG13G2, clocked at 140 MHz
+(7.14 ns), with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports, packet
+and beat formats, registers and ordering rules are in the interface manual.
+This document defines the arithmetic, the pipeline, the memories, clocking,
+reset, the floorplan and the power grid.
+
+Event processing
+----------------
+
+Let e[c] be the 12-bit energy of channel c (0 to 15), at row ``c / 4`` and
+column ``c mod 4`` of the SiPM grid. Two channels are neighbours when they
+differ by at most one in both row and column. All arithmetic is unsigned and
+exact unless stated.
+
+Sum, peak and mantissas
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The event energy E is the 16-bit sum of all e[c]. An event with E = 0 gives
+the fixed zero record of the interface manual and nothing below applies to it.
+
+The peak p is the channel with the largest energy, the lower index winning a
+tie. With L the position of the leading one of E (``floor(log2 E)``), the shift
+is s = max(L - 7, 0), and the mantissa of channel c is m[c] = e[c] >> s, which
+always fits in 8 bits. The DOI class is 1 when m[p] is at or above the block's
+DOI threshold, else 0.
+
+Second peak
+~~~~~~~~~~~
+
+A channel c is a local peak when every neighbour n of c has e[n] < e[c], or
+e[n] = e[c] and n > c. The candidates are the local peaks that are neither p
+nor a neighbour of p. The second peak q is the candidate with the largest
+energy, the lower index winning a tie. The event is a two-crystal event when q
+exists and e[q] is above the block's scatter threshold.
+
+Scatter split
+~~~~~~~~~~~~~
+
+In a two-crystal event each channel goes to the peak at the smaller squared
+grid distance. A tie goes to the larger peak, which is always p since p is the
+largest channel. Sub-event 1 holds p and its channels, sub-event 2 holds q and
+its channels. Each sub-event k has its own energies e_k[c] (e[c] for its own
+channels, 0 for the others), its own energy E_k, its own shift s_k from the
+leading one of E_k, and its own mantissas m_k[c] = e_k[c] >> s_k. Its peak
+mantissa is m_1[p] or m_2[q], and its DOI class compares that mantissa with the
+DOI threshold. E_1 + E_2 = E, and both are above zero.
+
+A single-crystal event is scanned once, with m[c] and the class of p. A
+two-crystal event is scanned twice, first with sub-event 1, then with
+sub-event 2.
+
+Likelihood search
+~~~~~~~~~~~~~~~~~
+
+A scan reads the 32 table words {block, class, pair} for pair 0 to 31. Crystal
+k = 2 pair + lane uses the log fractions f_k[j] (7 bits) of its lane, as laid
+out in the interface manual. Its score is
+
+   S_k = sum over j of m[j] f_k[j]
+
+a 19-bit value. The winner is the crystal with the lowest score, the lower
+index winning a tie.
+
+Fine DOI bin
+~~~~~~~~~~~~
+
+With the winner's DOI offset o and slope g (both 8-bit) and the scanned peak
+mantissa m, let t = m - o. The fine DOI bin is 0 when t <= 0, else
+min(7, (t g) >> 8).
+
+Energy window
+~~~~~~~~~~~~~
+
+The window flag is 1 when window low <= E <= window high, using the event
+energy E for single-crystal and two-crystal events alike, since the
+photopeak belongs to the whole gamma. It is 0 for a zero-sum event.
+
+Record
+~~~~~~
+
+A single-crystal event reports its winner. A two-crystal event reports the
+sub-event with the larger energy, sub-event 1 on a tie, in the first beat, and
+the other sub-event's crystal, DOI bin and energy in the second beat.
+
+Anger position and flood map
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For every event with E above zero, the Anger numerators are
+NX = sum of e[c] (c mod 4) and NY = sum of e[c] (c / 4). The X bin is
+min(31, floor(32 NX / (3 E))), and the Y bin likewise from NY. Both use the
+whole event, also for a two-crystal event. The event increments counter
+(X, Y) of its block's flood map, which stops at 0xFFFF.
+
+Pipeline
+--------
+
+.. list-table:: Latency budget at two lanes
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - Input register
+     - 1
+   * - Front end, scatter split and sub-event normalization
+     - 5
+   * - Table address, SRAM access, read register
+     - 2
+   * - Multiply, partial sums under each SRAM, lane sums and lane compare
+     - 3
+   * - Running-best update, for each of 32 pairs
+     - 32
+   * - Fine DOI, record assembly, output register
+     - 3
+   * - Single-crystal event (limit 48)
+     - 46
+   * - Two-crystal event, with the second scan and the sub-event choice (limit 81)
+     - 79
+
+Latency counts from the edge of the input transfer to the edge after which
+``out_valid`` is high with the record's first beat, with an empty engine and
+``out_ready`` high.
+
+.. list-table:: Units
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Work
+   * - Input stage
+     - ``input_stage``
+     - Input register loaded on a transfer, packet decode, events to the front end, configuration packets to the configuration unit
+   * - Front end
+     - ``front_end``
+     - Sum, peak, mantissas, local peaks and second peak, DOI class, scatter split and sub-event normalization
+   * - Anger unit
+     - ``anger_unit``
+     - Numerators and two iterative radix-4 dividers, one event every third cycle
+   * - Event queue
+     - ``event_queue``
+     - Two entries between the front end and the engine
+   * - Likelihood engine
+     - ``likelihood_engine``
+     - Table addresses, two lanes of sixteen 8x7 multipliers and adder trees, lane compare, running best
+   * - Result stage
+     - ``result_stage``
+     - Fine DOI bins, sub-event choice, record assembly
+   * - Output queue
+     - ``output_queue``
+     - Beats in stream order, credits, output register
+   * - Flood unit
+     - ``flood_unit``
+     - One per block, read-modify-write of the flood map with forwarding
+   * - Configuration unit
+     - ``config_unit``
+     - Registers, table and flood map access, ordering against events
+
+Throughput
+~~~~~~~~~~
+
+The engine scores one crystal pair per cycle and starts the next scan in the
+cycle after the last pair of the previous one, so a stream of single-crystal
+events leaves one record every 32 cycles (4.375 M events per second at
+140 MHz) and a stream of two-crystal events one every 64 cycles. The Anger
+unit takes one event every third cycle and is never the limit.
+
+Credits
+~~~~~~~
+
+The output queue holds eight beats. A credit counter starts at eight. The
+engine takes two credits when it starts the first scan of an event, and the
+configuration unit one when it executes a packet. A credit returns when its
+beat leaves on ``out_data``. A record in the engine or the result stage is
+therefore always counted, and a scan never stalls on a full queue. When
+``out_ready`` stays low the queue fills, the engine stops starting scans, the
+event queue and the front end fill, and ``in_ready`` falls.
+
+Memories
+--------
+
+Every SRAM is behind the wrapper ``sram_256x64``. It registers the address,
+data, mask and enables at the SRAM pins, registers every ``A_DOUT`` bit at its
+pin with no logic in between, ties ``A_BIST_EN`` and the BIST inputs low and
+``A_DLY`` high, drives ``A_MEN`` only in cycles that access the memory, and
+holds it low while ``test_mode`` is high, so that scan patterns never write a
+memory. The SRAM's clock and the registers of the wrapper are gated by their
+access enables. A request's address, data and enables are loaded into the
+pin registers at one edge, the SRAM acts at the next, and the read data is in
+the wrapper's read register after the edge after that.
+
+The four table SRAMs are read together as one 256-bit word. Each feeds eight
+multipliers of one lane. They are written and read singly by configuration
+packets, only while no event is in the datapath.
+
+Flood unit
+~~~~~~~~~~
+
+An increment reads its word in its first cycle, registers the read data in its
+second, selects the forwarded word and adds one with saturation in its third,
+and writes the word back from the registers at the SRAM pins, with the bit mask
+of the one counter, in its fourth. Increments of one block come at least three
+cycles apart, because the Anger unit takes one event every third cycle.
+
+The SRAM has one port, and a write is served before a read in the same cycle.
+A younger increment whose read falls in the cycle of an older one's write is
+handled as follows.
+
+* To another word, it waits one cycle in a one-entry buffer and reads after the
+  write. A following increment then comes two cycles after it at the least.
+* To the same word as an older increment still in flight, it skips the read
+  and takes the older one's new word, which is held in a forwarding register
+  until the younger one's third cycle.
+
+Configuration reads, writes and clears of a map are made only while no
+increment is in flight.
+
+Reset
+-----
+
+``rst_n`` passes through the wrapper ``reset_sync``, a two-stage synchronizer
+followed by one more register, all without a reset of their own. Every other
+register that has a reset takes it synchronously. The port handshake
+registers (``in_ready``, ``out_valid``) and the SRAM enable registers are
+cleared from the second stage, one edge ahead of the rest of the logic, which
+is cleared from the third register, and both leave reset at the same edge. The
+edges are given in the interface manual, section Reset. The ports thus close
+before the logic behind them is cleared, and no SRAM input changes between
+clock edges, so a reset can never write a word that no request addressed.
+Datapath registers that only carry operands have no reset, since they are
+loaded before they are used.
+
+The minimum reset length is three rising edges of ``clk`` with ``rst_n`` low.
+One cleared edge empties every pipeline, queue and flood unit and the
+configuration unit (including a flood clear in progress), because all of them
+are cleared synchronously at once. In scan test, ``test_mode`` bypasses the
+synchronizer so that ``rst_n`` drives the reset directly, and the synchronizer
+registers are kept out of the scan chains.
+
+Clocks, gating and isolation
+----------------------------
+
+Every register bank is clocked through the wrapper ``clock_gate`` around
+``sg13g2_slgcp_1``, whose test enable is ``scan_en``. Gates sit at pipeline
+stage or register bank level, so that the tree keeps one gating level. At most
+2% of the flops run free (valid bits, credits and state), and every data
+register loads only in cycles with work.
+
+Operands are isolated by holding them. Every arithmetic unit takes its
+operands from registers that load only with valid work, so an idle
+multiplier, adder tree, divider or comparator sees no toggles. The mantissa
+operands of the lanes load at the edge that loads the scan's first table word,
+and change once per scan. No gates are added on the SRAM-to-multiplier path.
+
+Scan
+----
+
+Scan flops replace every flop but the synchronizer's after synthesis. They are
+stitched into eight chains balanced within one flop, in placement order,
+between ``scan_in[i]`` and ``scan_out[i]``, and shifted at 25 MHz with
+``test_mode`` and ``scan_en`` high.
+
+Floorplan
+---------
+
+The die is a rectangle of width to height 1.2:1, sized for 53% utilization
+of the core by the standard cells and SRAMs of the first synthesis. The
+outline is fixed at RTL freeze.
+
+The SRAMs (784.48 x 118.78 um, pins along one long edge on Metal2) stand in
+four rows of two, split by a gap of about 100 um in the middle of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Row, north to south
+     - SRAMs
+     - Orientation
+     - Pins face
+   * - 1
+     - ``flood_ram0``, ``flood_ram1``
+     - R0
+     - the north flood channel
+   * - 2
+     - ``table_ram0``, ``table_ram1``
+     - R0
+     - the logic band (lane 0)
+   * - 3
+     - ``table_ram2``, ``table_ram3``
+     - MX
+     - the logic band (lane 1)
+   * - 4
+     - ``flood_ram2``, ``flood_ram3``
+     - MX
+     - the south flood channel
+
+A channel of 80 um between rows 1 and 2, and between rows 3 and 4, holds the
+flood units, each under its own SRAM's pins. A flood unit with its read and
+pin registers, hold delay cells and ties is about 19,500 um2, half of an 80 um
+channel under one SRAM, and the channel still carries the SRAM's 346 signal
+pins. The logic band between rows 2 and 3 holds everything else: lane 0 along
+its top under ``table_ram0`` and ``table_ram1``, lane 1 along its bottom, each
+SRAM's eight multipliers under its pins, the input stage, front end and Anger
+unit at the west end near the input pins, the engine control, lane sums and
+the running-best loop at the centre, and the result stage and output queue at
+the east end. The SRAMs block Metal1 to Metal4, so the flood increments,
+the maps' configuration traffic and the clock reach the flood channels through
+the middle gaps on Metal2 and Metal4.
+
+The input pins lie on the west edge and the output pins on the east edge,
+within the height of the logic band. The clock, reset and scan pins are in the
+middle gap of the south edge.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, Metal5 straps, which also cross the SRAMs' Metal4
+supply pins, and TopMetal1 straps, which are the block's supply pins.
+TopMetal2 is left to the chip. Signals route on Metal1 to Metal5 and
+TopMetal1. The static IR drop stays within 3% of the supply on VDD and on VSS,
+judged with the grid fed where the chip's TopMetal2 straps cross the TopMetal1
+pins, at the pitch stated in the integration notes.
+
+Clock tree
+----------
+
+The clock pin is in the middle of the south edge, and the tree is built from
+the centre of the logic band. Insertion delay must stay within 2.7 ns and
+skew within 0.6 ns at the slow corner, because the chip balances the
+digitizer and packetizer trees to that figure. The farthest sinks, at the
+outer ends of the north flood channel, are about 2.2 mm of wire from the pin,
+so the trunk and the legs into the flood channels are driven by large buffers
+every 300 to 400 um on Metal5 or TopMetal1, each SRAM strip has its own gate
+at its centre with one leaf level below it, and the SRAM clock pins are
+balanced with the registers that capture their read data.

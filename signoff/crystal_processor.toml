@@ -1,0 +1,35 @@
+include = "signoff/crystal_processor.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/crystal_processor/synth/crystal_processor.v"
+odb = "build/crystal_processor/final/crystal_processor.odb"
+gds = "build/crystal_processor/final/crystal_processor.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/crystal_processor.sdc"]
+vars = { MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/crystal_processor.sdc"]
+vars = { MODE = "shift" }
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are added after synthesis, in placement order"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "reset pin from the chip, synchronized on assertion and release"
+
+[power]
+workload = "test=workload"
