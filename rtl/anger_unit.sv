@@ -1,0 +1,141 @@
+module anger_unit
+  import crystal_pkg::*;
+(
+  input  logic clk,
+  input  logic core_rst_n,
+  input  logic scan_en,
+
+  input  logic anger_valid,
+  output logic anger_ready,
+  input  logic [1:0] anger_block,
+  input  logic [191:0] anger_energy,
+  input  logic [15:0] anger_sum,
+
+  output logic increment_valid,
+  output logic [1:0] increment_block,
+  output logic [4:0] increment_x,
+  output logic [4:0] increment_y,
+
+  output logic busy
+);
+
+  logic [1:0] step;
+  logic accept;
+
+  assign anger_ready = step == 2'd0 || step == 2'd3;
+  assign accept = anger_valid && anger_ready;
+
+  // numerators and divisor multiples
+  logic [CHANNELS-1:0][11:0] energy;
+  logic [16:0] numerator_x;
+  logic [16:0] numerator_y;
+
+  assign energy = anger_energy;
+
+  always_comb begin
+    numerator_x = '0;
+    numerator_y = '0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      numerator_x = numerator_x + 17'(energy[c]) * 17'(c % 4);
+      numerator_y = numerator_y + 17'(energy[c]) * 17'(c / 4);
+    end
+  end
+
+  // radix-4 division of 64 N by D = 6 E, the same quotient as 32 N / 3 E
+  // N < D, so three digits of 4 R / D give it, and it is at most 32
+  logic divider_load;
+  logic divider_clk;
+  logic [1:0] block;
+  logic [18:0] divisor;
+  logic [20:0] divisor3;
+  logic [18:0] remainder_x;
+  logic [18:0] remainder_y;
+  logic [3:0] quotient_x;
+  logic [3:0] quotient_y;
+
+  logic [1:0] digit_x;
+  logic [1:0] digit_y;
+  logic [18:0] next_remainder_x;
+  logic [18:0] next_remainder_y;
+
+  function automatic logic [20:0] divide_step(
+    input logic [18:0] remainder,
+    input logic [18:0] single,
+    input logic [20:0] triple
+  );
+    logic [21:0] difference1;
+    logic [21:0] difference2;
+    logic [21:0] difference3;
+    logic [1:0] digit;
+    logic [18:0] rest;
+    difference1 = {1'b0, remainder, 2'b00} - {3'b000, single};
+    difference2 = {1'b0, remainder, 2'b00} - {2'b00, single, 1'b0};
+    difference3 = {1'b0, remainder, 2'b00} - {1'b0, triple};
+    if (!difference3[21]) begin
+      digit = 2'd3;
+      rest = difference3[18:0];
+    end else if (!difference2[21]) begin
+      digit = 2'd2;
+      rest = difference2[18:0];
+    end else if (!difference1[21]) begin
+      digit = 2'd1;
+      rest = difference1[18:0];
+    end else begin
+      digit = 2'd0;
+      rest = {remainder[16:0], 2'b00};
+    end
+    return {digit, rest};
+  endfunction
+
+  assign {digit_x, next_remainder_x} = divide_step(remainder_x, divisor, divisor3);
+  assign {digit_y, next_remainder_y} = divide_step(remainder_y, divisor, divisor3);
+
+  assign divider_load = accept || step == 2'd1 || step == 2'd2;
+
+  clock_gate divider_gate (.clk(clk), .enable(divider_load), .scan_en(scan_en), .gated_clk(divider_clk));
+
+  always_ff @(posedge divider_clk) begin
+    if (accept) begin
+      block <= anger_block;
+      divisor <= {1'b0, anger_sum, 2'b00} + {2'b00, anger_sum, 1'b0};
+      divisor3 <= {1'b0, anger_sum, 4'b0000} + {4'b0000, anger_sum, 1'b0};
+      remainder_x <= 19'(numerator_x);
+      remainder_y <= 19'(numerator_y);
+    end else begin
+      remainder_x <= next_remainder_x;
+      remainder_y <= next_remainder_y;
+      quotient_x <= {quotient_x[1:0], digit_x};
+      quotient_y <= {quotient_y[1:0], digit_y};
+    end
+  end
+
+  // bins, 32 saturating to 31
+  logic output_clk;
+
+  clock_gate output_gate (.clk(clk), .enable(step == 2'd3), .scan_en(scan_en), .gated_clk(output_clk));
+
+  always_ff @(posedge output_clk) begin
+    increment_block <= block;
+    increment_x <= quotient_x[3] ? 5'd31 : {quotient_x[2:0], digit_x};
+    increment_y <= quotient_y[3] ? 5'd31 : {quotient_y[2:0], digit_y};
+  end
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      step <= 2'd0;
+      increment_valid <= 1'b0;
+    end else begin
+      if (accept) begin
+        step <= 2'd1;
+      end else if (step == 2'd3) begin
+        step <= 2'd0;
+      end else if (step != 2'd0) begin
+        step <= step + 2'd1;
+      end
+      increment_valid <= step == 2'd3;
+    end
+  end
+
+  assign busy = step != 2'd0 || increment_valid;
+
+endmodule
