@@ -43,7 +43,7 @@
   "model": "model/crystal_model.py",
   "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/crystal_processor.sdc"]},
+  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/crystal_processor.sdc"]},
   "goal": {"figure": "bench_single_event_cycles", "claimed": null},
   "lineage": {"kind": "own", "documents": []}
 }
