@@ -59,6 +59,8 @@ module front_end
 
   logic [4:1] stage_valid;
   logic anger_pending;
+  logic accept;
+  logic move;
   logic advance;
 
   // stage 1: energies, sum and local peaks
@@ -99,7 +101,7 @@ module front_end
     end
   end
 
-  clock_gate stage1_gate (.clk(clk), .enable(event_ready && event_valid), .scan_en(scan_en), .gated_clk(stage1_clk));
+  clock_gate stage1_gate (.clk(clk), .enable(accept), .scan_en(scan_en), .gated_clk(stage1_clk));
 
   always_ff @(posedge stage1_clk) begin
     energy <= input_energy;
@@ -110,7 +112,7 @@ module front_end
     local_peak <= input_local;
   end
 
-  // stage 2: peak and second peak
+  // stage 2: peak, second peak and window
   // local peaks are never neighbours, so every 2x2 quadrant holds at most
   // one, and the peak's quadrant holds only the peak
   logic [3:0] quadrant_found;
@@ -126,6 +128,11 @@ module front_end
   logic window_next;
 
   logic stage2_clk;
+  logic [CHANNELS-1:0][11:0] late_energy;
+  logic [1:0] late_block;
+  logic [39:0] late_timestamp;
+  logic [15:0] late_sum;
+  logic late_zero;
   logic [3:0] peak_channel;
   logic [11:0] peak_energy;
   logic [3:0] second_channel;
@@ -199,9 +206,17 @@ module front_end
 
   assign window_next = !zero && sum >= window_low[block] && sum <= window_high[block];
 
-  clock_gate stage2_gate (.clk(clk), .enable(stage_valid[1]), .scan_en(scan_en), .gated_clk(stage2_clk));
+  // Stages 3 to 5 work on their own copy of the event, loaded here, so the
+  // stage-1 registers are free for the next event as soon as the anger unit
+  // has taken this one.
+  clock_gate stage2_gate (.clk(clk), .enable(move), .scan_en(scan_en), .gated_clk(stage2_clk));
 
   always_ff @(posedge stage2_clk) begin
+    late_energy <= energy;
+    late_block <= block;
+    late_timestamp <= timestamp;
+    late_sum <= sum;
+    late_zero <= zero;
     peak_channel <= peak_channel_next;
     peak_energy <= peak_energy_next;
     second_channel <= second_channel_next;
@@ -218,7 +233,7 @@ module front_end
   logic scatter;
   logic [CHANNELS-1:0] to_second;
 
-  assign scatter_next = second_found && second_energy > scatter_threshold[block];
+  assign scatter_next = second_found && second_energy > scatter_threshold[late_block];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -245,8 +260,8 @@ module front_end
     energy1_next = '0;
     energy2_next = '0;
     for (int c = 0; c < CHANNELS; c++) begin
-      energy1_next = energy1_next + 16'(to_second[c] ? 12'd0 : energy[c]);
-      energy2_next = energy2_next + 16'(to_second[c] ? energy[c] : 12'd0);
+      energy1_next = energy1_next + 16'(to_second[c] ? 12'd0 : late_energy[c]);
+      energy2_next = energy2_next + 16'(to_second[c] ? late_energy[c] : 12'd0);
     end
   end
 
@@ -274,7 +289,7 @@ module front_end
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
-      mantissa[c] = 8'(energy[c] >> (to_second[c] ? shift2 : shift1));
+      mantissa[c] = 8'(late_energy[c] >> (to_second[c] ? shift2 : shift1));
     end
   end
 
@@ -282,16 +297,16 @@ module front_end
   assign peak2 = scatter ? 8'(second_energy >> shift2) : 8'd0;
 
   always_comb begin
-    descriptor_next.block = block;
-    descriptor_next.timestamp = timestamp;
-    descriptor_next.zero = zero;
+    descriptor_next.block = late_block;
+    descriptor_next.timestamp = late_timestamp;
+    descriptor_next.zero = late_zero;
     descriptor_next.scatter = scatter;
     descriptor_next.window = window;
-    descriptor_next.energy = sum;
+    descriptor_next.energy = late_sum;
     descriptor_next.energy1 = energy1;
     descriptor_next.energy2 = energy2;
-    descriptor_next.class1 = !zero && peak1 >= doi_threshold[block];
-    descriptor_next.class2 = scatter && peak2 >= doi_threshold[block];
+    descriptor_next.class1 = !late_zero && peak1 >= doi_threshold[late_block];
+    descriptor_next.class2 = scatter && peak2 >= doi_threshold[late_block];
     descriptor_next.peak1 = peak1;
     descriptor_next.peak2 = peak2;
     for (int c = 0; c < CHANNELS; c++) begin
@@ -307,15 +322,18 @@ module front_end
   end
 
   // control
-  // one event at a time walks stages 1 to 4 on the held energies, so the
-  // next one is taken as the last stage hands its descriptor over
-  logic stages_free;
+  // Stage 1 holds its event until the anger unit has taken it and stage 2
+  // has room. Stages 2 to 4 carry one event at a time, so only stage 4 waits
+  // on the descriptor register.
+  logic late_free;
   logic anger_free;
 
   assign advance = stage_valid[4] && (!descriptor_valid || descriptor_ready);
-  assign stages_free = !(|stage_valid[3:1]) && (!stage_valid[4] || advance);
+  assign late_free = !stage_valid[2] && !stage_valid[3] && (!stage_valid[4] || advance);
+  assign move = stage_valid[1] && late_free;
   assign anger_free = !anger_valid || anger_ready;
-  assign event_ready = stages_free && anger_free;
+  assign event_ready = (!stage_valid[1] || move) && anger_free;
+  assign accept = event_valid && event_ready;
 
   assign anger_valid = anger_pending && !zero;
   assign anger_block = block;
@@ -328,12 +346,12 @@ module front_end
       descriptor_valid <= 1'b0;
       anger_pending <= 1'b0;
     end else begin
-      stage_valid[1] <= event_valid && event_ready;
-      stage_valid[2] <= stage_valid[1];
+      stage_valid[1] <= accept || (stage_valid[1] && !move);
+      stage_valid[2] <= move;
       stage_valid[3] <= stage_valid[2];
       stage_valid[4] <= stage_valid[3] || (stage_valid[4] && !advance);
       descriptor_valid <= advance || (descriptor_valid && !descriptor_ready);
-      if (event_valid && event_ready) begin
+      if (accept) begin
         anger_pending <= 1'b1;
       end else if (anger_ready || zero) begin
         anger_pending <= 1'b0;

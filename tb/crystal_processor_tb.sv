@@ -513,6 +513,8 @@ module crystal_processor_tb;
   endtask
 
   // the falling edge, with the values the last edge produced
+  // outputs are sampled and inputs driven here, never at a rising edge, to stay clear of races
+  // with the gated clocks of the block in zero-delay simulation
   task automatic after_edge();
     bit closed;
     sample_in_ready = in_ready;
