@@ -69,10 +69,10 @@ module flood_unit (
   assign candidate_word = waiting_valid ? waiting_word : {increment_y, increment_x[4:2]};
   assign candidate_counter = waiting_valid ? waiting_counter : increment_x[1:0];
 
-  // An older increment in its second or third cycle writes after the
-  // candidate's read would happen, so the candidate takes its new word from
-  // the forwarding register and skips the read. Otherwise a write in the
-  // next cycle keeps the port, and the candidate waits one cycle.
+  // An older increment to the same word in its second or third cycle has not
+  // written yet when the candidate would read, so the candidate skips the read
+  // and takes the older one's new word from the forwarding register. Any other
+  // candidate that meets a write in the next cycle waits one cycle.
   assign forward = (second_valid & (second_word == candidate_word)) | (third_valid & (third_word == candidate_word));
   assign port_taken = third_valid & !forward;
   assign issue = candidate_valid & !port_taken;
@@ -141,9 +141,11 @@ module flood_unit (
   assign new_count = (old_count == 16'hFFFF) ? old_count : old_count + 16'd1;
   assign counter_mask = 64'hFFFF << (16 * third_counter);
 
-  always_comb begin
-    updated_word = base_word;
-    updated_word[16 * third_counter +: 16] = new_count;
+  // Each lane is selected with a constant part-select. Yosys reads a variable
+  // part-select on the left side as a shift by a negative amount, and the
+  // netlist it writes for that shift is simulated wrongly by Verilator.
+  for (genvar lane = 0; lane < 4; lane++) begin : lanes
+    assign updated_word[16 * lane +: 16] = (third_counter == 2'(lane)) ? new_count : base_word[16 * lane +: 16];
   end
 
   clock_gate forward_gate (.clk(clk), .enable(third_valid), .scan_en(scan_en), .gated_clk(forward_clk));
