@@ -123,8 +123,8 @@ Pipeline
      - 3
    * - Single-crystal event (limit 48)
      - 46
-   * - Two-crystal event, with the second scan and the sub-event choice (limit 81)
-     - 79
+   * - Two-crystal event, with the 32 cycles of the second scan (limit 81)
+     - 78
 
 Latency counts from the edge of the input transfer to the edge after which
 ``out_valid`` is high with the record's first beat, with an empty engine and
@@ -170,8 +170,10 @@ Throughput
 The engine scores one crystal pair per cycle and starts the next scan in the
 cycle after the last pair of the previous one, so a stream of single-crystal
 events leaves one record every 32 cycles (4.375 M events per second at
-140 MHz) and a stream of two-crystal events one every 64 cycles. The Anger
-unit takes one event every third cycle and is never the limit.
+140 MHz) and a stream of two-crystal events one every 64 cycles. The front
+end and the Anger unit take one event every third cycle, so increments of one
+block can come three cycles apart, and the input register takes one packet
+every second cycle.
 
 Credits
 ~~~~~~~
