@@ -1,0 +1,17 @@
+# design checks that the sign-off does not cover
+# any netlist can be given, e.g. make power POWER_NETLIST=final.v POWER_SPEF=final.spef
+POWER_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+POWER_SPEF ?=
+GATING_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
+
+.PHONY: power gating xcheck
+
+power: $(POWER_NETLIST)
+	$(PYTHON) scripts/power_ratio.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
+	  --work $(BUILD)/power_ratio --threads $(THREADS)
+
+gating: $(GATING_NETLIST)
+	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST)
+
+xcheck:
+	$(PYTHON) scripts/reset_xcheck.py --design $(DESIGN_JSON) --work $(BUILD)/reset_xcheck

@@ -1,0 +1,263 @@
+#!/usr/bin/env python3
+"""Standard-cell power at idle and at a quarter of the event rate, against full load."""
+
+import argparse
+import concurrent.futures
+import hashlib
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+DESIGN = "crystal_processor"
+MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+PERIOD_NS = 7.14
+SCOPE = "power_trace/bench/dut"
+IDLE_SETTLE_CYCLES = 64
+MIN_EVENTS = 8
+MIN_IDLE_CYCLES = 1000
+RUNS = ("workload", "quarter", "idle")
+
+
+class Failure(Exception):
+    pass
+
+
+def run(command, log, cwd=ROOT, env=None):
+    with open(log, "w") as stream:
+        result = subprocess.run(command, cwd=cwd, env=env, stdout=stream, stderr=subprocess.STDOUT)
+    if result.returncode != 0:
+        tail = Path(log).read_text(errors="replace").splitlines()[-15:]
+        raise Failure(f"{command[0]} exited with {result.returncode}, see {log}:\n" + "\n".join(tail))
+    return Path(log).read_text(errors="replace")
+
+
+def need(path, what):
+    if not Path(path).is_file():
+        raise Failure(f"{what} not found: {path}")
+    return Path(path)
+
+
+def cell_types(netlist):
+    types = set()
+    pattern = re.compile(r"^\s*([A-Za-z_]\w*)\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", re.M)
+    for match in pattern.finditer(netlist.read_text()):
+        if match.group(1) != "module":
+            types.add(match.group(1))
+    return types
+
+
+def module_names(path):
+    return set(re.findall(r"^\s*module\s+(\w+)", path.read_text(), re.M))
+
+
+def cell_models(work, liberty, own_models):
+    models = work / "cells" / "sg13g2_cells.v"
+    models.parent.mkdir(parents=True, exist_ok=True)
+    # cells without a Liberty function (the clock gates) are skipped here
+    # and come from the own models instead
+    run(["yosys", "-q", "-p",
+         f"read_liberty -ignore_miss_func -ignore_miss_data_latch {liberty}; "
+         f"write_verilog -noattr {models}"],
+        work / "cells" / "yosys.log")
+    clash = module_names(models) & module_names(own_models)
+    if clash:
+        raise Failure(f"cells modelled twice: {' '.join(sorted(clash))}")
+    return models
+
+
+def build(work, sources, threads):
+    obj = work / "sim"
+    binary = obj / "Vpower_trace"
+    digest = hashlib.sha256()
+    for source in sources:
+        digest.update(str(source).encode())
+        digest.update(Path(source).read_bytes())
+    stamp = obj / "inputs.sha"
+    if binary.is_file() and stamp.is_file() and stamp.read_text() == digest.hexdigest():
+        print(f"simulator: {binary} is up to date")
+        return binary
+    if obj.exists():
+        shutil.rmtree(obj)
+    obj.mkdir(parents=True)
+    # the DFG pass folds some cells away and their scopes vanish from the
+    # trace, which leaves their pins without activity
+    command = ["verilator", "--binary", "--timing", "--trace", "-fno-dfg", "-j", str(threads),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL",
+               "--top-module", "power_trace", "-Mdir", str(obj)] + [str(source) for source in sources]
+    started = time.time()
+    run(command, work / "verilator.log")
+    stamp.write_text(digest.hexdigest())
+    print(f"simulator: built in {time.time() - started:.0f} s")
+    return binary
+
+
+def simulate(binary, name, log, extra=()):
+    output = run([str(binary), f"+test={name}", *extra, f"+period_ns={PERIOD_NS}"], log)
+    return output
+
+
+def windows(name, output):
+    lines = [line.strip() for line in output.splitlines() if line.strip()]
+    if "BENCH PASS" not in lines or "BENCH FAIL" in lines:
+        raise Failure(f"run {name} did not pass on the netlist")
+    run = re.search(r"power_trace: event run of (\d+) from", output)
+    event = re.search(r"power_trace: (\d+) settled events from ([\d.]+) ns to ([\d.]+) ns", output)
+    quiet = re.search(r"power_trace: quiet stretch from ([\d.]+) ns to ([\d.]+) ns", output)
+    if not run or not quiet:
+        raise Failure(f"run {name} printed no window")
+    if name != "idle" and (not event or int(event.group(1)) < MIN_EVENTS):
+        raise Failure(f"run {name}: the longest run of events holds only {run.group(1)}")
+    quiet_from, quiet_to = float(quiet.group(1)), float(quiet.group(2))
+
+    # edges fall on multiples of half a period, so the window edges are put a
+    # quarter period earlier to count whole cycles
+    shift = PERIOD_NS / 4
+    if name == "idle":
+        start = quiet_from + IDLE_SETTLE_CYCLES * PERIOD_NS - shift
+        end = quiet_to - shift
+        cycles = round((end - start) / PERIOD_NS)
+        if cycles < MIN_IDLE_CYCLES:
+            raise Failure(f"run idle: the quiet stretch holds only {cycles} cycles")
+        text = (f"{cycles} cycles without a transfer at either port, from {IDLE_SETTLE_CYCLES} cycles after "
+                f"the last one ({start:.2f} to {end:.2f} ns)")
+        return start, end, text
+
+    count, first, last = int(event.group(1)), float(event.group(2)), float(event.group(3))
+    spacing = (last - first) / (count - 1)
+    start = first - shift
+    end = last + spacing - shift
+    cycles = round((end - start) / PERIOD_NS)
+    text = (f"{count} consecutive events, one every {spacing / PERIOD_NS:.1f} cycles, {cycles} cycles "
+            f"from the transfer of event {int(run.group(1)) - count + 1} of the run ({start:.2f} to {end:.2f} ns)")
+    return start, end, text
+
+
+def power(netlist, spef, vcd, report_dir, min_annotated):
+    report_dir.mkdir(parents=True, exist_ok=True)
+    env = dict(os.environ, NETLIST=str(netlist), SPEF=str(spef or ""), VCD=str(vcd), SCOPE=SCOPE,
+               REPORT_DIR=str(report_dir), THREADS="1")
+    log = run(["openroad", "-no_init", "-no_splash", "-exit", str(ROOT / "scripts" / "power_ratio.tcl")],
+              report_dir / "openroad.log", env=env)
+    if re.search(r"^\[ERROR", log, re.M):
+        raise Failure(f"OpenROAD reported an error, see {report_dir / 'openroad.log'}")
+    failed_sdc = re.search(r"^POWER constraints_failed (.*)$", log, re.M)
+    if failed_sdc:
+        print(f"  warning: the constraints did not load ({failed_sdc.group(1)}), so only the clock was set")
+
+    counts = {}
+    for line in (report_dir / "annotation.txt").read_text().splitlines():
+        found = re.match(r"^\s*([a-z_ ]+?)\s+(\d+)\s*$", line)
+        if found:
+            counts[found.group(1)] = int(found.group(2))
+    total = sum(counts.values())
+    annotated = counts.get("vcd", 0)
+    share = annotated / total if total else 0.0
+    if share < min_annotated:
+        raise Failure(f"{vcd.name} annotates {annotated} of {total} pins ({100 * share:.1f}%), "
+                      f"below {100 * min_annotated:.0f}%")
+
+    groups = json.loads((report_dir / "power.json").read_text())
+    macro = groups["Macro"]["total"]
+    cells = groups["Total"]["total"] - macro - groups["Pad"]["total"]
+    return {"cells": cells, "macro": macro, "annotated": share,
+            "sequential": groups["Sequential"]["total"], "combinational": groups["Combinational"]["total"],
+            "clock": groups["Clock"]["total"]}
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist", nargs="?", default=str(ROOT / "build" / DESIGN / "synth" / f"{DESIGN}.v"),
+                        help="gate-level netlist (default: the synthesized one)")
+    parser.add_argument("--spef", help="parasitics of the netlist")
+    parser.add_argument("--work", default=str(ROOT / "build" / DESIGN / "power_ratio"),
+                        help="folder for models, simulator, traces and reports")
+    parser.add_argument("--idle-limit", type=float, default=0.15, help="idle over full load")
+    parser.add_argument("--quarter-limit", type=float, default=0.40, help="quarter rate over full load")
+    parser.add_argument("--min-annotated", type=float, default=0.95, help="share of pins the trace must annotate")
+    parser.add_argument("--threads", type=int, default=4)
+    args = parser.parse_args()
+
+    started = time.time()
+    work = Path(args.work).resolve()
+    work.mkdir(parents=True, exist_ok=True)
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
+
+    try:
+        for tool in ("yosys", "verilator", "openroad"):
+            if shutil.which(tool) is None:
+                raise Failure(f"{tool} is not on PATH")
+        netlist = need(Path(args.netlist).absolute(), "netlist")
+        spef = need(Path(args.spef).absolute(), "SPEF") if args.spef else None
+        liberty = need(pdk / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib", "Liberty")
+        own_models = need(ROOT / "tests" / "clock_gate_cells.v", "clock gate models")
+        sram = [need(pdk / "sg13g2_sram" / "verilog" / f"{MACRO}.v", "SRAM model"),
+                need(pdk / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "SRAM core model")]
+        bench = need(ROOT / "tb" / f"{DESIGN}_tb.sv", "bench")
+        wrapper = need(ROOT / "tests" / "power_trace.sv", "trace wrapper")
+        need(ROOT / "constraints" / f"{DESIGN}.sdc", "constraints")
+        for name in RUNS:
+            need(ROOT / "tests" / "cases" / f"{name}.in.hex", "bench case")
+
+        print(f"netlist: {netlist}")
+        print(f"parasitics: {spef if spef else 'none, pin loads only'}")
+
+        # models and simulator
+        models = cell_models(work, liberty, own_models)
+        modelled = module_names(models) | module_names(own_models) | {MACRO}
+        missing = sorted(cell_types(netlist) - modelled - {DESIGN})
+        if missing:
+            raise Failure(f"no model for {' '.join(missing)}")
+        binary = build(work, [models, own_models, *sram, netlist, bench, wrapper], args.threads)
+
+        # windows, then activity within them
+        traces = {}
+        for name in RUNS:
+            output = simulate(binary, name, work / f"{name}.log")
+            start, end, text = windows(name, output)
+            print(f"{name} window: {text}")
+            vcd = work / f"{name}.vcd"
+            output = simulate(binary, name, work / f"{name}.trace.log",
+                              (f"+trace_file={vcd}", f"+trace_from_ns={start:.3f}", f"+trace_to_ns={end:.3f}"))
+            if "power_trace: trace closed" not in output or not vcd.is_file():
+                raise Failure(f"run {name} wrote no trace")
+            traces[name] = vcd
+
+        # power, one OpenROAD session for each trace
+        with concurrent.futures.ThreadPoolExecutor(max_workers=min(args.threads, len(RUNS))) as pool:
+            futures = {name: pool.submit(power, netlist, spef, traces[name], work / "reports" / name,
+                                         args.min_annotated) for name in RUNS}
+            results = {name: future.result() for name, future in futures.items()}
+    except Failure as failure:
+        print(f"FAIL {failure}")
+        return 1
+
+    print()
+    print(f"{'run':10} {'cells_mw':>9} {'sequential':>11} {'combinational':>14} {'clock':>8} "
+          f"{'sram_mw':>8} {'annotated':>10}")
+    for name in RUNS:
+        result = results[name]
+        print(f"{name:10} {1e3 * result['cells']:9.3f} {1e3 * result['sequential']:11.3f} "
+              f"{1e3 * result['combinational']:14.3f} {1e3 * result['clock']:8.3f} "
+              f"{1e3 * result['macro']:8.3f} {100 * result['annotated']:9.1f}%")
+    print()
+
+    full = results["workload"]["cells"]
+    failed = False
+    for name, limit in (("idle", args.idle_limit), ("quarter", args.quarter_limit)):
+        ratio = results[name]["cells"] / full
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        failed |= ratio > limit
+        print(f"{verdict} {name} over full load: {100 * ratio:.1f}% (limit {100 * limit:.0f}%)")
+    print(f"typical corner, {PERIOD_NS} ns clock, SRAM power left out of the ratios, "
+          f"{time.time() - started:.0f} s")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
