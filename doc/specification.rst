@@ -112,19 +112,26 @@ Pipeline
    * - Input register
      - 1
    * - Front end, scatter split and sub-event normalization
-     - 5
+     - 6
    * - Table address, SRAM access, read register
      - 2
-   * - Multiply, partial sums under each SRAM, lane sums and lane compare
+   * - Multiply and pair sums under each SRAM, SRAM sums, lane sums and lane compare
      - 3
    * - Running-best update, for each of 32 pairs
      - 32
    * - Fine DOI, record assembly, output register
      - 3
    * - Single-crystal event (limit 48)
-     - 46
+     - 47
    * - Two-crystal event, with the 32 cycles of the second scan (limit 81)
-     - 78
+     - 79
+
+No sixteen-operand sum is made in one cycle, because an adder tree of that
+size takes about 5.5 ns at the slow corner. The front end registers four row
+sums and adds them in its second stage, and forms sub-event 2's energy from
+four masked row sums and sub-event 1's as the difference. The Anger unit
+registers its row terms before the numerators, and the engine registers sums
+of two products under each SRAM before the SRAM's total.
 
 Latency counts from the edge of the input transfer to the edge after which
 ``out_valid`` is high with the record's first beat, with an empty engine and
@@ -144,7 +151,7 @@ Latency counts from the edge of the input transfer to the edge after which
      - Sum, peak, mantissas, local peaks and second peak, DOI class, scatter split and sub-event normalization
    * - Anger unit
      - ``anger_unit``
-     - Numerators and two iterative radix-4 dividers, one event every third cycle
+     - Row terms, numerators and two iterative radix-4 dividers, one event every third cycle
    * - Event queue
      - ``event_queue``
      - Two entries between the front end and the engine

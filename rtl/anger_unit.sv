@@ -19,27 +19,54 @@ module anger_unit
   output logic busy
 );
 
+  logic numerator_valid;
   logic [1:0] step;
   logic accept;
 
-  assign anger_ready = step == 2'd0 || step == 2'd3;
+  // a divider load follows every accept, so the next accept waits until
+  // that load meets a free divider
+  assign anger_ready = !numerator_valid && step != 2'd1;
   assign accept = anger_valid && anger_ready;
 
-  // numerators and divisor multiples
+  // row terms of the numerators
   logic [CHANNELS-1:0][11:0] energy;
-  logic [16:0] numerator_x;
-  logic [16:0] numerator_y;
+  logic [3:0][14:0] row_x_next;
+  logic [3:1][13:0] row_sum_next;
+
+  logic row_clk;
+  logic [1:0] row_block;
+  logic [15:0] row_total;
+  logic [3:0][14:0] row_x;
+  logic [3:1][13:0] row_sum;
 
   assign energy = anger_energy;
 
   always_comb begin
-    numerator_x = '0;
-    numerator_y = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      numerator_x = numerator_x + 17'(energy[c]) * 17'(c % 4);
-      numerator_y = numerator_y + 17'(energy[c]) * 17'(c / 4);
+    for (int row = 0; row < 4; row++) begin
+      row_x_next[row] = 15'(energy[4*row+1]) + 15'({energy[4*row+2], 1'b0})
+                      + 15'(energy[4*row+3]) + 15'({energy[4*row+3], 1'b0});
+    end
+    for (int row = 1; row < 4; row++) begin
+      row_sum_next[row] = 14'(energy[4*row]) + 14'(energy[4*row+1])
+                        + 14'(energy[4*row+2]) + 14'(energy[4*row+3]);
     end
   end
+
+  clock_gate row_gate (.clk(clk), .enable(accept), .scan_en(scan_en), .gated_clk(row_clk));
+
+  always_ff @(posedge row_clk) begin
+    row_block <= anger_block;
+    row_total <= anger_sum;
+    row_x <= row_x_next;
+    row_sum <= row_sum_next;
+  end
+
+  // numerators
+  logic [16:0] numerator_x;
+  logic [16:0] numerator_y;
+
+  assign numerator_x = 17'(row_x[0]) + 17'(row_x[1]) + 17'(row_x[2]) + 17'(row_x[3]);
+  assign numerator_y = 17'(row_sum[1]) + 17'({row_sum[2], 1'b0}) + 17'(row_sum[3]) + 17'({row_sum[3], 1'b0});
 
   // radix-4 division of 64 N by D = 6 E, the same quotient as 32 N / 3 E
   // N < D, so three digits of 4 R / D give it, and it is at most 32
@@ -90,15 +117,15 @@ module anger_unit
   assign {digit_x, next_remainder_x} = divide_step(remainder_x, divisor, divisor3);
   assign {digit_y, next_remainder_y} = divide_step(remainder_y, divisor, divisor3);
 
-  assign divider_load = accept || step == 2'd1 || step == 2'd2;
+  assign divider_load = numerator_valid || step == 2'd1 || step == 2'd2;
 
   clock_gate divider_gate (.clk(clk), .enable(divider_load), .scan_en(scan_en), .gated_clk(divider_clk));
 
   always_ff @(posedge divider_clk) begin
-    if (accept) begin
-      block <= anger_block;
-      divisor <= {1'b0, anger_sum, 2'b00} + {2'b00, anger_sum, 1'b0};
-      divisor3 <= {1'b0, anger_sum, 4'b0000} + {4'b0000, anger_sum, 1'b0};
+    if (numerator_valid) begin
+      block <= row_block;
+      divisor <= {1'b0, row_total, 2'b00} + {2'b00, row_total, 1'b0};
+      divisor3 <= {1'b0, row_total, 4'b0000} + {4'b0000, row_total, 1'b0};
       remainder_x <= 19'(numerator_x);
       remainder_y <= 19'(numerator_y);
     end else begin
@@ -122,10 +149,12 @@ module anger_unit
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
+      numerator_valid <= 1'b0;
       step <= 2'd0;
       increment_valid <= 1'b0;
     end else begin
-      if (accept) begin
+      numerator_valid <= accept;
+      if (numerator_valid) begin
         step <= 2'd1;
       end else if (step == 2'd3) begin
         step <= 2'd0;
@@ -136,6 +165,6 @@ module anger_unit
     end
   end
 
-  assign busy = step != 2'd0 || increment_valid;
+  assign busy = numerator_valid || step != 2'd0 || increment_valid;
 
 endmodule

@@ -57,31 +57,31 @@ module front_end
     return shift;
   endfunction
 
-  logic [4:1] stage_valid;
+  logic [5:1] stage_valid;
   logic anger_pending;
   logic accept;
-  logic move;
+  logic leave;
   logic advance;
 
-  // stage 1: energies, sum and local peaks
+  // stage 1: energies, row sums and local peaks
   logic [CHANNELS-1:0][11:0] input_energy;
-  logic [15:0] input_sum;
+  logic [3:0][13:0] input_partial;
   logic [CHANNELS-1:0] input_local;
 
   logic stage1_clk;
   logic [CHANNELS-1:0][11:0] energy;
   logic [1:0] block;
   logic [39:0] timestamp;
-  logic [15:0] sum;
+  logic [3:0][13:0] partial;
   logic zero;
   logic [CHANNELS-1:0] local_peak;
 
   assign input_energy = event_energy;
 
   always_comb begin
-    input_sum = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      input_sum = input_sum + 16'(input_energy[c]);
+    for (int row = 0; row < 4; row++) begin
+      input_partial[row] = 14'(input_energy[4*row]) + 14'(input_energy[4*row+1])
+                         + 14'(input_energy[4*row+2]) + 14'(input_energy[4*row+3]);
     end
   end
 
@@ -107,14 +107,15 @@ module front_end
     energy <= input_energy;
     block <= event_block;
     timestamp <= event_timestamp;
-    sum <= input_sum;
+    partial <= input_partial;
     zero <= !(|event_energy);
     local_peak <= input_local;
   end
 
-  // stage 2: peak, second peak and window
+  // stage 2: sum, peak and second peak
   // local peaks are never neighbours, so every 2x2 quadrant holds at most
   // one, and the peak's quadrant holds only the peak
+  logic [15:0] sum_next;
   logic [3:0] quadrant_found;
   logic [3:0][3:0] quadrant_channel;
   logic [3:0][11:0] quadrant_energy;
@@ -125,20 +126,16 @@ module front_end
   logic [3:0] second_channel_next;
   logic [11:0] second_energy_next;
   logic second_found_next;
-  logic window_next;
 
   logic stage2_clk;
-  logic [CHANNELS-1:0][11:0] late_energy;
-  logic [1:0] late_block;
-  logic [39:0] late_timestamp;
-  logic [15:0] late_sum;
-  logic late_zero;
+  logic [15:0] sum;
   logic [3:0] peak_channel;
   logic [11:0] peak_energy;
   logic [3:0] second_channel;
   logic [11:0] second_energy;
   logic second_found;
-  logic window;
+
+  assign sum_next = 16'(partial[0]) + 16'(partial[1]) + 16'(partial[2]) + 16'(partial[3]);
 
   always_comb begin
     for (int q = 0; q < 4; q++) begin
@@ -204,36 +201,39 @@ module front_end
     end
   end
 
-  assign window_next = !zero && sum >= window_low[block] && sum <= window_high[block];
-
-  // Stages 3 to 5 work on their own copy of the event, loaded here, so the
-  // stage-1 registers are free for the next event as soon as the anger unit
-  // has taken this one.
-  clock_gate stage2_gate (.clk(clk), .enable(move), .scan_en(scan_en), .gated_clk(stage2_clk));
+  clock_gate stage2_gate (.clk(clk), .enable(stage_valid[1]), .scan_en(scan_en), .gated_clk(stage2_clk));
 
   always_ff @(posedge stage2_clk) begin
-    late_energy <= energy;
-    late_block <= block;
-    late_timestamp <= timestamp;
-    late_sum <= sum;
-    late_zero <= zero;
+    sum <= sum_next;
     peak_channel <= peak_channel_next;
     peak_energy <= peak_energy_next;
     second_channel <= second_channel_next;
     second_energy <= second_energy_next;
     second_found <= second_found_next;
-    window <= window_next;
   end
 
-  // stage 3: scatter test and split
+  // stage 3: window, scatter test and split
+  // stage 1 still holds the event here, and stages 4 to 6 work on the copy
+  // loaded at the end of this stage, so the next event may enter stage 1 at
+  // that edge
+  logic window_next;
   logic scatter_next;
   logic [CHANNELS-1:0] to_second_next;
 
   logic stage3_clk;
+  logic [CHANNELS-1:0][11:0] late_energy;
+  logic [1:0] late_block;
+  logic [39:0] late_timestamp;
+  logic [15:0] late_sum;
+  logic late_zero;
+  logic [11:0] late_peak_energy;
+  logic [11:0] late_second_energy;
+  logic window;
   logic scatter;
   logic [CHANNELS-1:0] to_second;
 
-  assign scatter_next = second_found && second_energy > scatter_threshold[late_block];
+  assign window_next = !zero && sum >= window_low[block] && sum <= window_high[block];
+  assign scatter_next = second_found && second_energy > scatter_threshold[block];
 
   always_comb begin
     for (int c = 0; c < CHANNELS; c++) begin
@@ -241,38 +241,61 @@ module front_end
     end
   end
 
-  clock_gate stage3_gate (.clk(clk), .enable(stage_valid[2]), .scan_en(scan_en), .gated_clk(stage3_clk));
+  clock_gate stage3_gate (.clk(clk), .enable(leave), .scan_en(scan_en), .gated_clk(stage3_clk));
 
   always_ff @(posedge stage3_clk) begin
+    late_energy <= energy;
+    late_block <= block;
+    late_timestamp <= timestamp;
+    late_sum <= sum;
+    late_zero <= zero;
+    late_peak_energy <= peak_energy;
+    late_second_energy <= second_energy;
+    window <= window_next;
     scatter <= scatter_next;
     to_second <= to_second_next;
   end
 
-  // stage 4: sub-event sums
-  logic [15:0] energy1_next;
-  logic [15:0] energy2_next;
+  // stage 4: row sums of sub-event 2
+  logic [3:0][13:0] second_partial_next;
 
   logic stage4_clk;
-  logic [15:0] energy1;
-  logic [15:0] energy2;
+  logic [3:0][13:0] second_partial;
 
   always_comb begin
-    energy1_next = '0;
-    energy2_next = '0;
-    for (int c = 0; c < CHANNELS; c++) begin
-      energy1_next = energy1_next + 16'(to_second[c] ? 12'd0 : late_energy[c]);
-      energy2_next = energy2_next + 16'(to_second[c] ? late_energy[c] : 12'd0);
+    for (int row = 0; row < 4; row++) begin
+      second_partial_next[row] = '0;
+      for (int column = 0; column < 4; column++) begin
+        second_partial_next[row] = second_partial_next[row] + 14'(to_second[4*row+column] ? late_energy[4*row+column] : 12'd0);
+      end
     end
   end
 
   clock_gate stage4_gate (.clk(clk), .enable(stage_valid[3]), .scan_en(scan_en), .gated_clk(stage4_clk));
 
   always_ff @(posedge stage4_clk) begin
+    second_partial <= second_partial_next;
+  end
+
+  // stage 5: sub-event sums, E1 = E - E2
+  logic [15:0] energy1_next;
+  logic [15:0] energy2_next;
+
+  logic stage5_clk;
+  logic [15:0] energy1;
+  logic [15:0] energy2;
+
+  assign energy2_next = 16'(second_partial[0]) + 16'(second_partial[1]) + 16'(second_partial[2]) + 16'(second_partial[3]);
+  assign energy1_next = late_sum - 16'(second_partial[0]) - 16'(second_partial[1]) - 16'(second_partial[2]) - 16'(second_partial[3]);
+
+  clock_gate stage5_gate (.clk(clk), .enable(stage_valid[4]), .scan_en(scan_en), .gated_clk(stage5_clk));
+
+  always_ff @(posedge stage5_clk) begin
     energy1 <= energy1_next;
     energy2 <= energy2_next;
   end
 
-  // stage 5: sub-event mantissas and classes
+  // stage 6: sub-event mantissas and classes
   // a single-crystal event is sub-event 1 with every channel, so both
   // kinds of event take the same path
   logic [3:0] shift1;
@@ -293,8 +316,8 @@ module front_end
     end
   end
 
-  assign peak1 = 8'(peak_energy >> shift1);
-  assign peak2 = scatter ? 8'(second_energy >> shift2) : 8'd0;
+  assign peak1 = 8'(late_peak_energy >> shift1);
+  assign peak2 = scatter ? 8'(late_second_energy >> shift2) : 8'd0;
 
   always_comb begin
     descriptor_next.block = late_block;
@@ -322,23 +345,22 @@ module front_end
   end
 
   // control
-  // Stage 1 holds its event until the anger unit has taken it and stage 2
-  // has room. Stages 2 to 4 carry one event at a time, so only stage 4 waits
-  // on the descriptor register.
-  logic late_free;
+  // stages 4 to 6 carry one event at a time on the stage-3 copy, so an
+  // event waits in stage 3 until the one ahead leaves stage 6, and stage 1
+  // takes no new event before that copy is made and the anger unit has
+  // taken the event
   logic anger_free;
 
-  assign advance = stage_valid[4] && (!descriptor_valid || descriptor_ready);
-  assign late_free = !stage_valid[2] && !stage_valid[3] && (!stage_valid[4] || advance);
-  assign move = stage_valid[1] && late_free;
+  assign advance = stage_valid[5] && (!descriptor_valid || descriptor_ready);
+  assign leave = stage_valid[2] && !stage_valid[4] && (!stage_valid[5] || advance);
   assign anger_free = !anger_valid || anger_ready;
-  assign event_ready = (!stage_valid[1] || move) && anger_free;
+  assign event_ready = !stage_valid[1] && (!stage_valid[2] || leave) && anger_free;
   assign accept = event_valid && event_ready;
 
   assign anger_valid = anger_pending && !zero;
   assign anger_block = block;
   assign anger_energy = energy;
-  assign anger_sum = sum;
+  assign anger_sum = sum_next;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
@@ -346,10 +368,11 @@ module front_end
       descriptor_valid <= 1'b0;
       anger_pending <= 1'b0;
     end else begin
-      stage_valid[1] <= accept || (stage_valid[1] && !move);
-      stage_valid[2] <= move;
-      stage_valid[3] <= stage_valid[2];
-      stage_valid[4] <= stage_valid[3] || (stage_valid[4] && !advance);
+      stage_valid[1] <= accept;
+      stage_valid[2] <= stage_valid[1] || (stage_valid[2] && !leave);
+      stage_valid[3] <= leave;
+      stage_valid[4] <= stage_valid[3];
+      stage_valid[5] <= stage_valid[4] || (stage_valid[5] && !advance);
       descriptor_valid <= advance || (descriptor_valid && !descriptor_ready);
       if (accept) begin
         anger_pending <= 1'b1;

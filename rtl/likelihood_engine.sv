@@ -168,11 +168,11 @@ module likelihood_engine
     assign operand[lane] = mantissa;
   end
 
-  // products and partial sums under each table memory
-  // each memory's eight products leave as two sums of four, and the lane
-  // sum adds all four, to keep the carry chain out of the read path
+  // products and pair sums under each table memory
+  // each memory's eight products leave as four sums of two, to keep the
+  // carry chains of the later sums out of the read path
   logic strip_load;
-  logic [2*LANES-1:0][1:0][16:0] partial;
+  logic [2*LANES-1:0][3:0][15:0] partial;
   logic [2*LANES-1:0][7:0] doi_byte;
 
   assign strip_load = token_valid[3] && !token[3].zero;
@@ -181,7 +181,7 @@ module likelihood_engine
     logic [63:0] word;
     logic [7:0][14:0] product;
     logic strip_clk;
-    logic [1:0][16:0] strip_sum;
+    logic [3:0][15:0] strip_sum;
     logic [7:0] strip_byte;
 
     assign word = table_read_data[64*memory +: 64];
@@ -195,8 +195,9 @@ module likelihood_engine
     clock_gate strip_gate (.clk(clk), .enable(strip_load), .scan_en(scan_en), .gated_clk(strip_clk));
 
     always_ff @(posedge strip_clk) begin
-      strip_sum[0] <= 17'(product[0]) + 17'(product[1]) + 17'(product[2]) + 17'(product[3]);
-      strip_sum[1] <= 17'(product[4]) + 17'(product[5]) + 17'(product[6]) + 17'(product[7]);
+      for (int pair_index = 0; pair_index < 4; pair_index++) begin
+        strip_sum[pair_index] <= 16'(product[2*pair_index]) + 16'(product[2*pair_index+1]);
+      end
       strip_byte <= word[63:56];
     end
 
@@ -204,10 +205,10 @@ module likelihood_engine
     assign doi_byte[memory] = strip_byte;
   end
 
-  // lane sums
+  // strip sums
   logic sum_load;
   logic sum_clk;
-  logic [LANES-1:0][18:0] lane_score;
+  logic [2*LANES-1:0][17:0] strip_total;
   logic [LANES-1:0][7:0] lane_offset;
   logic [LANES-1:0][7:0] lane_slope;
 
@@ -216,25 +217,38 @@ module likelihood_engine
   clock_gate sum_gate (.clk(clk), .enable(sum_load), .scan_en(scan_en), .gated_clk(sum_clk));
 
   always_ff @(posedge sum_clk) begin
+    for (int memory = 0; memory < 2*LANES; memory++) begin
+      strip_total[memory] <= 18'(partial[memory][0]) + 18'(partial[memory][1])
+                           + 18'(partial[memory][2]) + 18'(partial[memory][3]);
+    end
     for (int lane = 0; lane < LANES; lane++) begin
-      lane_score[lane] <= 19'(partial[2*lane][0]) + 19'(partial[2*lane][1])
-                        + 19'(partial[2*lane+1][0]) + 19'(partial[2*lane+1][1]);
       lane_offset[lane] <= doi_byte[2*lane];
       lane_slope[lane] <= doi_byte[2*lane+1];
     end
   end
 
-  // lane compare
+  // lane sums and lane compare
+  // the compare takes the sign of one four-operand difference, so it does
+  // not wait for the lane sums
   logic compare_load;
   logic compare_clk;
+  logic [LANES-1:0][18:0] lane_score;
+  logic [19:0] lane_difference;
   logic lane_one_lower;
   logic [18:0] candidate_score;
   logic [5:0] candidate_crystal;
   logic [7:0] candidate_offset;
   logic [7:0] candidate_slope;
 
+  always_comb begin
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_score[lane] = 19'(strip_total[2*lane]) + 19'(strip_total[2*lane+1]);
+    end
+  end
+
+  assign lane_difference = 20'(strip_total[2]) + 20'(strip_total[3]) - 20'(strip_total[0]) - 20'(strip_total[1]);
+  assign lane_one_lower = lane_difference[19];
   assign compare_load = token_valid[5] && !token[5].zero;
-  assign lane_one_lower = lane_score[1] < lane_score[0];
 
   clock_gate compare_gate (.clk(clk), .enable(compare_load), .scan_en(scan_en), .gated_clk(compare_clk));
 
