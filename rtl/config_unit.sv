@@ -56,6 +56,9 @@ module config_unit
   logic [7:0] counter;
   logic counter_load;
   logic counter_clk;
+  logic held_clk;
+  logic [7:0] held_word;
+  logic [63:0] held_data;
 
   logic [3:0] packet_type;
   logic [3:0] operation;
@@ -161,6 +164,15 @@ module config_unit
     counter <= issuing ? counter + 8'd1 : 8'd0;
   end
 
+  // The write data and address are copied when the packet starts, so that
+  // the input register does not fan out to the eight SRAMs across the die.
+  clock_gate held_gate (.clk(clk), .enable(start), .scan_en(scan_en), .gated_clk(held_clk));
+
+  always_ff @(posedge held_clk) begin
+    held_word <= word;
+    held_data <= data;
+  end
+
   assign credit_take = start;
   assign busy = state != IDLE;
 
@@ -168,16 +180,16 @@ module config_unit
   assign table_request = issuing & table_operation;
   assign table_write = operation == 4'd2;
   assign table_select = ram;
-  assign table_address = word;
-  assign table_write_data = data;
+  assign table_address = held_word;
+  assign table_write_data = held_data;
 
   for (genvar b = 0; b < 4; b++) begin : flood_select
     assign flood_access_valid[b] = issuing & flood_operation & (block == 2'(b));
   end
 
   assign flood_access_write = operation != 4'd5;
-  assign flood_access_word = flood_clear ? counter : word;
-  assign flood_access_data = flood_clear ? 64'd0 : data;
+  assign flood_access_word = flood_clear ? counter : held_word;
+  assign flood_access_data = flood_clear ? 64'd0 : held_data;
 
   // block registers
   assign register_load = (state == RESPOND) & register_write;
@@ -199,8 +211,8 @@ module config_unit
         scatter <= 12'hFFF;
         doi <= 8'h80;
       end else begin
-        scatter <= data[11:0];
-        doi <= data[23:16];
+        scatter <= held_data[11:0];
+        doi <= held_data[23:16];
       end
     end
 
@@ -209,8 +221,8 @@ module config_unit
         low <= 16'h0000;
         high <= 16'hFFFF;
       end else begin
-        low <= data[15:0];
-        high <= data[31:16];
+        low <= held_data[15:0];
+        high <= held_data[31:16];
       end
     end
 
