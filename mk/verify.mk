@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: cases model-test bench verify ci
+.PHONY: cases model-test cases-check bench verify
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -20,5 +20,3 @@ bench:
 
 verify:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
-
-ci: model-test cases-check verify place early check_floorplan

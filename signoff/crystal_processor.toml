@@ -26,6 +26,12 @@ stage = "layout"
 reason = "scan flops and chains are added after synthesis, in placement order"
 
 [[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan test test_mode bypasses the synchronizer, so the tester drives the reset directly, timed as an input in shift"
+
+[[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
@@ -33,3 +39,21 @@ reason = "reset pin from the chip, synchronized on assertion and release"
 
 [power]
 workload = "test=workload"
+
+# test, clock and reset pins in mode func, and every pin in mode shift; the
+# tester drives and strobes at 40% of the period
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 2.856]
+output_ns = [0.0, 2.856]
+driver = "sg13g2_buf_2"
+load_ff = 20
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 16.0]
+output_ns = [0.0, 16.0]
+driver = "sg13g2_buf_2"
+load_ff = 10

@@ -1,0 +1,103 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+# the latest rising clock arrival at a pin; enables reach the gated clock pins as
+# data through the clock gates, so only clock paths count
+proc clock_arrival {pin} {
+  set worst ""
+  set paths [[lindex [$pin vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set path [$paths next]
+    if {![string match "*(clock *" [$path tag]]} continue
+    set arrival [sta::time_sta_ui [$path arrival]]
+    if {$worst eq "" || $arrival > $worst} {
+      set worst $arrival
+    }
+  }
+  $paths finish
+  return $worst
+}
+
+# clock arrival at every register and SRAM clock pin, late at the given corner
+proc report_clock_tree {file corner} {
+  global macro
+  sta::worst_slack_cmd max
+  set arrivals {}
+  set sram_arrivals {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] ref_name] eq $macro} continue
+    set arrival [clock_arrival $pin]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+
+  # an SRAM's clock pin is timed through its arcs to A_DOUT, so its arrival is
+  # taken at the gate that drives it
+  foreach pin [get_pins -quiet */A_CLK] {
+    set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+    set arrival [clock_arrival $driver]
+    if {$arrival ne ""} {
+      lappend sram_arrivals [list [get_full_name $pin] $arrival]
+    }
+  }
+  set arrivals [lsort -real $arrivals]
+  set count [llength $arrivals]
+  if {!$count} {
+    utl::error FLW 40 "No clock arrival found at any register."
+  }
+  set low [lindex $arrivals 0]
+  set high [lindex $arrivals end]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
+  set buffers 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match clkbuf* [$inst getName]]} {
+      incr buffers
+    }
+  }
+  set lines [list "clock tree, late arrivals at the $corner corner (ns)" \
+    [format "registers %d, insertion %.3f to %.3f, mean %.3f, skew %.3f" $count $low $high $mean [expr {$high - $low}]] \
+    "tree buffers $buffers"]
+  foreach item [lsort -index 0 $sram_arrivals] {
+    lappend lines [format "%-40s %.3f" {*}$item]
+  }
+  utl::report [join $lines \n]
+  set stream [open $file w]
+  puts $stream [join $lines \n]
+  close $stream
+  sta::redirect_file_append_begin $file
+  report_clock_latency -clock clk -digits 3
+  sta::redirect_file_end
+}
+
+read_stage place
+read_constraints
+set_max_transition $max_slew [current_design]
+estimate_parasitics -placement
+
+# the fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most;
+# the trunk from the pin in the south middle gap and the legs into the flood
+# channels get the large buffers; the builder's dummy loads have no layout here
+clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150 -balance_levels \
+  -dont_use_dummy_load -repair_clock_nets
+set_propagated_clock [all_clocks]
+
+# port budgets now count from the mean arrival of the tree
+set ::clock_tree_built 1
+read_constraints
+set_max_transition $max_slew [current_design]
+estimate_parasitics -placement
+detailed_placement
+
+report_clock_tree $build/cts/clock_tree.rpt slow
+report_timing_groups $build/cts/timing_before_repair.rpt slow
+
+# repair at the slow and fast corners together
+repair_timing -setup -skip_last_gasp
+repair_timing -hold -hold_margin 0.03
+detailed_placement
+check_placement -verbose
+
+write_stage cts
+report_timing_groups $build/cts/timing.rpt slow

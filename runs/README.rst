@@ -1,0 +1,67 @@
+Flow runs
+=========
+
+Each run of the physical-design flow that decided something has a record
+beside this file. The figures are at the slow corner in mode ``func`` unless a
+record says otherwise; before the clock tree the clock is ideal and the wires
+are estimated from the placement.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Date
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - ``synth-1``
+     - 2026-12-25
+     - b7937f8
+     - synthesis
+     - -1.563 (no wires)
+     - -9.2
+     - n/a
+     - n/a
+     - n/a
+     - 603,670
+   * - ``place-1``
+     - 2026-12-25
+     - b7937f8
+     - detailed placement
+     - -2.412
+     - -691.6
+     - n/a
+     - n/a
+     - n/a
+     - 817,469
+   * - ``place-2``
+     - 2026-12-25
+     - 7c87784
+     - detailed placement
+     - -0.373
+     - -2.9
+     - n/a
+     - n/a
+     - n/a
+     - 830,476
+   * - ``review-1``
+     - 2026-12-25
+     - 7c87784
+     - clock tree, global route
+     - -0.638
+     - -3.7
+     - -0.003
+     - 0
+     - n/a
+     - 968,922
+
+The cell area counts every standard cell, fill aside. The figures of
+``review-1`` are after the trial clock tree and its repair, with a propagated
+clock and wires estimated from the placement; its overflow is that of the
+global route that followed. The layout picture
+``place-2.png`` shows the placement of ``place-2``.
