@@ -20,3 +20,10 @@ bench:
 
 verify:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/verify
+
+# layout picture of a stage's database, for runs/
+PICTURE_STAGE ?= place
+picture:
+	ODB=$(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb OUT=$(BUILD)/$(PICTURE_STAGE)/boxes.txt \
+	  $(OPENROAD) scripts/layout_boxes.tcl
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE)/boxes.txt runs/layout.png
