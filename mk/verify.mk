@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: cases model-test cases-check bench verify
+.PHONY: cases model-test cases-check bench verify picture signoff
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -27,3 +27,14 @@ picture:
 	ODB=$(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb OUT=$(BUILD)/$(PICTURE_STAGE)/boxes.txt \
 	  $(OPENROAD) scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE)/boxes.txt runs/layout.png
+
+# full sign-off from a clean build: the layout to GDS, the command, and the
+# project's own checks of what the command does not measure
+# every part runs, and the target fails if any part failed
+signoff: finish
+	status=0; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(MAKE) xcheck || status=1; \
+	$(MAKE) gating GATING_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	exit $$status
