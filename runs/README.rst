@@ -43,12 +43,22 @@ are estimated from the placement.
      - 2026-12-25
      - 7c87784
      - detailed placement
-     - -0.373
+     - -0.415
      - -2.9
      - n/a
      - n/a
      - n/a
      - 830,476
+   * - ``place-3``
+     - 2026-12-25
+     - 3366474
+     - detailed placement
+     - -0.255
+     - -2.4
+     - n/a
+     - n/a
+     - n/a
+     - 841,254
    * - ``review-1``
      - 2026-12-25
      - 7c87784
@@ -64,4 +74,5 @@ The cell area counts every standard cell, fill aside. The figures of
 ``review-1`` are after the trial clock tree and its repair, with a propagated
 clock and wires estimated from the placement; its overflow is that of the
 global route that followed. The layout picture
-``place-2.png`` shows the placement of ``place-2``.
+``place-2.png`` shows the placement of ``place-2``, and ``layout.png`` that of
+``place-3``.
