@@ -7,24 +7,76 @@ the crystal of each gamma by a maximum-likelihood search over per-crystal
 light tables, splits two-crystal events, bins depth of interaction, counts a
 32x32 Anger flood map per block, and sends one record per event to the
 coincidence packetizer. It is one flat hard macro in IHP SG13G2 at 140 MHz,
-with eight 256x64 SRAMs and about 33,500 standard cells.
+with eight 256x64 SRAMs and about 34,000 standard cells (48,000 after
+scan, buffering and repair).
 
 ![placed layout](runs/layout.png)
 
 ## Targets and results
 
-FIGURES
+Figures are from commit 3366474 of the RTL and the flow of commit 3478e02,
+in the runs named. The block is not signed off: it has not yet been routed,
+and no full sign-off run has been made.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, slow corner | 7.14 ns | worst setup -0.255 ns at placement, ideal clock (within the 5% allowed there) | `place-3` |
+| Sustained single-crystal events | at most 32 cycles each | 32 | bench `workload` |
+| Sustained two-crystal events | at most 64 cycles each | 64 | bench `double` |
+| Latency, single-crystal event | at most 48 cycles | 47 | bench `latency` |
+| Latency, two-crystal event | at most 81 cycles | 79 | bench `latency` |
+| Coverage of lines and branches | at least 90% | 100%, 99.0% | `make verify` |
+| Mutants caught | 85% overall, 70% in control | 100%, 95% | `make verify` |
+| Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `scripts/gating_share.py`, `place-3` netlist |
+| Idle power over full load | at most 15% | 5.8% | `scripts/power_ratio.py`, synthesized netlist of b7937f8, no wires |
+| Quarter-rate power over full load | at most 40% | 35.6% | as above |
+| Clock insertion delay, slow corner | at most 2.7 ns | 3.04 ns (trial tree) | `review-1` |
+| Clock skew, slow corner | at most 0.6 ns | 0.48 ns (trial tree) | `review-1` |
+| Utilization at the outline | 53% | 52.98%, die 1782.24 x 1485.54 um | `place-3` |
+| Width to height | 1.2:1 | 1.1997 | `place-3` |
+| Global route overflow | none | 0 | `review-1` |
+| Static IR drop per rail | at most 3% | not measured | |
+| Setup and hold at every corner and mode, DRC, LVS, antennas | clean | not run: no routed layout yet | |
 
 ## Status
 
-STATUS
+Closed: the specification, interface manual and review table; the reference
+model with its unit tests; the full RTL; the self-checking bench, whose ten
+runs pass with coverage and mutants; constraints by mode; the flow through
+placement on the designed floorplan with eight scan chains, within 5% of the
+period at the slow corner; the trial clock tree and global route; the
+project's checks of power ratios, gated flops and four-state reset.
+
+Open:
+
+- The trial clock tree's insertion delay is 3.04 ns against a limit of
+  2.7 ns, because each clock gate sits where the placer put it and its own
+  tree starts far from its bank.
+- Detailed routing, the GDS and a full sign-off run have not been made, so
+  timing after extraction, hold at the fast corner, DRC, LVS, antennas, IR
+  drop and the hand-off views (GDS, LEF, Liberty, SPEF) are not yet produced
+  or judged.
+- The power ratios were measured on the synthesized netlist without wires;
+  they are to be measured again on the final netlist with its parasitics.
+- The scan shift simulation through the eight chains is not yet written.
+- RTL freeze is not declared.
+- The reset of a flood unit's third pipeline valid bit survives as a mutant.
+  No reset of at least the specified three edges can tell it apart, since the
+  bit clears from the stage before it and the SRAM enables are held off
+  during reset.
 
 ## Using the repository
+
+The test command is `make ci`, which `.ci/run` calls after installing what it
+needs.
+
 
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: sign-off of lock, design, bench and mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
-| `make synth`, `make floorplan`, `make place` | Flow stages, each saving a database under `build/crystal_processor/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/` |
+| `make signoff` | The whole flow, the sign-off command and the project's own checks |
+| `make power`, `make gating`, `make xcheck` | Power ratios with bench activity, the share of gated flops, and the four-state reset check |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
 
 The sign-off of the project is the installed `signoff` command, which this
@@ -44,4 +96,5 @@ and the IHP SG13G2 kit with its SRAMs.
 | `doc/specification.rst` | The block: arithmetic, pipeline, memories, reset, clocking, floorplan and power grid |
 | `doc/interface.rst` | Ports, packets, beats, registers, ordering and reset as seen at the ports |
 | `doc/design_review.rst` | Faults found in the plan and the specification, their fixes and the tests that cover them |
+| `doc/integration.rst` | Outline, pins, supply, clock, reset and scan for the chip |
 | `runs/README.rst` | The table of implementation runs and their records |
