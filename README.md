@@ -28,8 +28,8 @@ and no full sign-off run has been made.
 | Coverage of lines and branches | at least 90% | 100%, 99.0% | `make verify` |
 | Mutants caught | 85% overall, 70% in control | 100%, 95% | `make verify` |
 | Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `scripts/gating_share.py`, `place-3` netlist |
-| Idle power over full load | at most 15% | 5.8% | `scripts/power_ratio.py`, synthesized netlist of b7937f8, no wires |
-| Quarter-rate power over full load | at most 40% | 35.6% | as above |
+| Idle power over full load | at most 15% | 5.5% (0.84 of 15.32 mW) | `scripts/power_ratio.py`, `place-3` netlist, pin loads only, ideal clock |
+| Quarter-rate power over full load | at most 40% | 38.4% (5.88 of 15.32 mW) | as above |
 | Clock insertion delay, slow corner | at most 2.7 ns | 3.04 ns (trial tree) | `review-1` |
 | Clock skew, slow corner | at most 0.6 ns | 0.48 ns (trial tree) | `review-1` |
 | Utilization at the outline | 53% | 52.98%, die 1782.24 x 1485.54 um | `place-3` |
@@ -56,8 +56,9 @@ Open:
   timing after extraction, hold at the fast corner, DRC, LVS, antennas, IR
   drop and the hand-off views (GDS, LEF, Liberty, SPEF) are not yet produced
   or judged.
-- The power ratios were measured on the synthesized netlist without wires;
-  they are to be measured again on the final netlist with its parasitics.
+- The power ratios were measured on the placed netlist with pin loads only
+  and no clock tree; they are to be measured again on the final netlist with
+  its parasitics. The quarter-rate ratio has 1.6 points of margin.
 - The scan shift simulation through the eight chains is not yet written.
 - RTL freeze is not declared.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
