@@ -93,8 +93,8 @@ Findings on the plan
        ``A_WEN`` write random words.
      - minor
      - The SRAM wrapper holds ``A_MEN`` low while ``test_mode`` is high.
-     - Scan shift simulation through all eight chains, with SRAM words read
-       back after shifting (not yet built).
+     - ``scripts/scan_shift.py``: all eight chains shifted on the placed
+       netlist, every word of the four table SRAMs read back after shifting.
    * - 9
      - All sixteen energies zero, or all equal. The sum has no leading one, the
        dividers divide by zero, and equal peaks leave the distance tie
@@ -183,3 +183,14 @@ Findings on the specification
      - A second-peak candidate must be a local peak (no larger neighbour, an
        equal neighbour losing to the lower index).
      - ``directed``: both cases; model unit test of the candidate rule.
+   * - 17
+     - Scan test left by lowering ``test_mode`` and ``scan_en`` with
+       ``rst_n`` high, right after a shift. The SRAM enable registers are scan
+       flops and still hold pattern bits, so the first functional edge writes
+       a table word (word 88 of RAM 1 in the shift simulation).
+     - moderate
+     - Scan test is left through a reset: ``rst_n`` low for at least three
+       edges while ``test_mode`` is still high. The interface manual and the
+       integration notes state it.
+     - ``scripts/scan_shift.py`` leaves scan test that way and reads every
+       table word back.

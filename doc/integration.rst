@@ -63,4 +63,6 @@ Scan
 In scan test ``test_mode`` and ``scan_en`` are held high and the eight chains
 between ``scan_in[i]`` and ``scan_out[i]`` are shifted at 25 MHz. With
 ``test_mode`` high the SRAMs are never enabled and ``rst_n`` drives the reset
-directly. In functional mode both pins must be held low.
+directly. In functional mode both pins must be held low. Scan test is left
+with ``rst_n`` low for at least three clock edges before ``test_mode`` falls,
+since the SRAM enable registers still hold pattern bits.

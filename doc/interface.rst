@@ -466,4 +466,8 @@ flood increment of a dropped event may or may not have been counted. No other
 word changes.
 
 In scan test (``test_mode`` high) the synchronizer is bypassed and ``rst_n``
-controls the reset directly, and the SRAM enables are held low.
+controls the reset directly, and the SRAM enables are held low. The SRAM
+enable registers are scan flops and hold pattern bits after a shift, so
+``rst_n`` must be held low for at least three clock edges while ``test_mode``
+is still high, and stay low until ``test_mode`` has fallen. Leaving scan test
+without that reset can write one word of each SRAM.

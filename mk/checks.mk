@@ -4,7 +4,7 @@ POWER_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 POWER_SPEF ?=
 GATING_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
-.PHONY: power gating xcheck
+.PHONY: power gating xcheck scan_shift
 
 power: $(POWER_NETLIST)
 	$(PYTHON) scripts/power_ratio.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
@@ -15,3 +15,8 @@ gating: $(GATING_NETLIST)
 
 xcheck:
 	$(PYTHON) scripts/reset_xcheck.py --design $(DESIGN_JSON) --work $(BUILD)/reset_xcheck
+
+SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).odb
+
+scan_shift: $(SCAN_NETLIST)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(BUILD)/scan_shift --threads $(THREADS)

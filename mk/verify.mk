@@ -37,4 +37,5 @@ signoff: finish
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gating GATING_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	exit $$status
