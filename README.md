@@ -32,6 +32,7 @@ and no full sign-off run has been made.
 | Quarter-rate power over full load | at most 40% | 38.4% (5.88 of 15.32 mW) | as above |
 | Clock insertion delay, slow corner | at most 2.7 ns | 3.04 ns (trial tree) | `review-1` |
 | Clock skew, slow corner | at most 0.6 ns | 0.48 ns (trial tree) | `review-1` |
+| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 853 and 852 flops, clean, tables unchanged | `scripts/scan_shift.py`, `place-3` netlist |
 | Utilization at the outline | 53% | 52.98%, die 1782.24 x 1485.54 um | `place-3` |
 | Width to height | 1.2:1 | 1.1997 | `place-3` |
 | Global route overflow | none | 0 | `review-1` |
@@ -45,7 +46,7 @@ model with its unit tests; the full RTL; the self-checking bench, whose ten
 runs pass with coverage and mutants; constraints by mode; the flow through
 placement on the designed floorplan with eight scan chains, within 5% of the
 period at the slow corner; the trial clock tree and global route; the
-project's checks of power ratios, gated flops and four-state reset.
+project's checks of power ratios, gated flops, four-state reset and scan shift.
 
 Open:
 
@@ -59,7 +60,6 @@ Open:
 - The power ratios were measured on the placed netlist with pin loads only
   and no clock tree; they are to be measured again on the final netlist with
   its parasitics. The quarter-rate ratio has 1.6 points of margin.
-- The scan shift simulation through the eight chains is not yet written.
 - RTL freeze is not declared.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart, since the
@@ -77,7 +77,7 @@ needs.
 | `make ci` | The landing checks: sign-off of lock, design, bench and mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/` |
 | `make signoff` | The whole flow, the sign-off command and the project's own checks |
-| `make power`, `make gating`, `make xcheck` | Power ratios with bench activity, the share of gated flops, and the four-state reset check |
+| `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the share of gated flops, the four-state reset check and the scan shift simulation |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
 
 The sign-off of the project is the installed `signoff` command, which this
