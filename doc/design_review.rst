@@ -119,8 +119,9 @@ Findings on the plan
      - moderate
      - Large trunk buffers every 300 to 400 um on Metal5 or TopMetal1, one
        gate per SRAM strip, a trial tree at 2.4 ns or less.
-     - Trial clock tree on the first placement, insertion delay and skew at
-       the slow corner.
+     - Trial clock tree on the first placement (3.04 ns, ``review-1``), then
+       the tree of ``route-1`` with gates at the centre of their registers
+       (2.655 ns, skew 0.392 ns).
    * - 12
      - With 10% free-running flops, their clock pins and leaf buffers and the
        ungated SRAM clock branches, idle power is about 18% of full load.

@@ -72,15 +72,71 @@ proc report_clock_tree {file corner} {
 read_stage place
 read_constraints
 set_max_transition $max_slew [current_design]
+
+# clock gates to the centre of their sinks
+# the placer leaves a gate near its enable logic, often far from its bank, and the
+# builder then starts the gated tree with a long trunk of its own that sets the
+# insertion delay of the whole clock after balancing
+set block [ord::get_db_block]
+set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
+foreach gate $gates {
+  set inst [sta::sta_to_db_inst $gate]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} {
+      lassign [[$iterm getInst] getLocation] x y
+    }
+    incr sum_x $x
+    incr sum_y $y
+    incr count
+  }
+  if {!$count} continue
+  $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+utl::report "Moved [llength $gates] clock gates to their sinks."
 estimate_parasitics -placement
 
 # the fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most;
 # the trunk from the pin in the south middle gap and the legs into the flood
 # channels get the large buffers; the builder's dummy loads have no layout here
+# the gates count as macro sinks, which the builder would otherwise hang in fours
+# on leaf wires across the whole core
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 150 -balance_levels \
+  -macro_clustering_size 4 -macro_clustering_max_diameter 250 \
+  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 250 \
   -dont_use_dummy_load -repair_clock_nets
+
+# tree buffers over the fanout limit
+# in a compact bank the upper levels of a gated tree get no buffer, so that its root
+# drives 16 or 32 buffers; each group of 8 of them, by position, gets a buffer of its own
+set split 0
+foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
+  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
+    -filter "direction == input"]
+  if {[llength $loads] <= 8} continue
+  set places [lsort -real -index 1 [lmap pin $loads {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    list $pin $x $y
+  }]]
+  set groups [expr {int(ceil([llength $places] / 8.0))}]
+  set size [expr {int(ceil([llength $places] / double($groups)))}]
+  for {set first 0} {$first < [llength $places]} {incr first $size} {
+    set group [lrange $places $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list [microns $x] [microns $y]] -buffer_name clkbuf_split_$split
+    incr split
+  }
+}
+utl::report "Split the loads of tree buffers over the fanout limit with $split buffers."
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean arrival of the tree

@@ -26,7 +26,7 @@ tech = db.Technology()
 tech.load(platform + "/sg13g2.lyt")
 options = tech.load_layout_options
 config = options.lefdef_config
-config.map_files = [platform + "/sg13g2.map"]
+config.map_file = platform + "/sg13g2.map"
 config.lef_files = [tech_lef] + lefs.split()
 options.lefdef_config = config
 layout = db.Layout()

@@ -42,14 +42,16 @@ read_stage route global
 set ::clock_tree_built 1
 read_constraints
 
+# diodes first, since they are legalized among the cells and fill would leave them no room
+repair_antennas -iterations 5
+
 # fill goes in ahead of the router, which then sees it; no decap, whose Metal1 breaks spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-repair_antennas -iterations 5
-detailed_route -output_drc $build/route/drc.rpt -output_maze $build/route/maze.log \
-  -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+# layers Metal1 to TopMetal1, as set in the floorplan
+detailed_route -output_drc $build/route/drc.rpt -output_maze $build/route/maze.log -verbose 1
 check_antennas -report_file $build/route/antenna.rpt
 
 write_stage route

@@ -69,8 +69,20 @@ are estimated from the placement.
      - 0
      - n/a
      - 968,922
+   * - ``route-1``
+     - 2026-12-25
+     - 3366474
+     - routed, GDS
+     - -0.747
+     - -76.2
+     - -0.119
+     - 0
+     - 0
+     - n/a
 
 The cell area counts every standard cell, fill aside. The figures of
+``route-1`` are the sign-off command's, with extracted parasitics; its DRC
+count is the router's, since the deck did not finish. The figures of
 ``review-1`` are after the trial clock tree and its repair, with a propagated
 clock and wires estimated from the placement; its overflow is that of the
 global route that followed. The layout picture

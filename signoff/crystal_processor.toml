@@ -57,3 +57,8 @@ input_ns = [0.0, 16.0]
 output_ns = [0.0, 16.0]
 driver = "sg13g2_buf_2"
 load_ff = 10
+
+[[allow]]
+what = "unread_input"
+names = ["in_data[232]", "in_data[233]", "in_data[234]"]
+reason = "reserved bits of every packet, ignored by the interface manual"

@@ -14,13 +14,15 @@ scan, buffering and repair).
 
 ## Targets and results
 
-Figures are from commit 3366474 of the RTL and the flow of commit 3478e02,
-in the runs named. The block is not signed off: it has not yet been routed,
-and no full sign-off run has been made.
+Figures are from commit 3366474 of the RTL, in the runs named; `route-1`
+used the flow as committed with this README. The block is not signed off:
+the first routed layout misses setup, hold, antenna, electrical and clock-slew
+items, and its DRC run did not finish (`signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | worst setup -0.255 ns at placement, ideal clock (within the 5% allowed there) | `place-3` |
+| Core clock, slow corner | 7.14 ns | worst setup -0.747 ns after routing, extracted (-0.255 ns at placement) | `route-1`, `place-3` |
+| Hold, every corner and mode | 0 | -0.119 ns | `route-1` |
 | Sustained single-crystal events | at most 32 cycles each | 32 | bench `workload` |
 | Sustained two-crystal events | at most 64 cycles each | 64 | bench `double` |
 | Latency, single-crystal event | at most 48 cycles | 47 | bench `latency` |
@@ -30,14 +32,16 @@ and no full sign-off run has been made.
 | Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `scripts/gating_share.py`, `place-3` netlist |
 | Idle power over full load | at most 15% | 5.5% (0.84 of 15.32 mW) | `scripts/power_ratio.py`, `place-3` netlist, pin loads only, ideal clock |
 | Quarter-rate power over full load | at most 40% | 38.4% (5.88 of 15.32 mW) | as above |
-| Clock insertion delay, slow corner | at most 2.7 ns | 3.04 ns (trial tree) | `review-1` |
-| Clock skew, slow corner | at most 0.6 ns | 0.48 ns (trial tree) | `review-1` |
+| Clock insertion delay, slow corner | at most 2.7 ns | 2.262 to 2.655 ns (sign-off mean 2.245 ns) | `route-1` |
+| Clock skew, slow corner | at most 0.6 ns | 0.392 ns (sign-off 0.552 ns) | `route-1` |
 | Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 853 and 852 flops, clean, tables unchanged | `scripts/scan_shift.py`, `place-3` netlist |
 | Utilization at the outline | 53% | 52.98%, die 1782.24 x 1485.54 um | `place-3` |
 | Width to height | 1.2:1 | 1.1997 | `place-3` |
 | Global route overflow | none | 0 | `review-1` |
-| Static IR drop per rail | at most 3% | not measured | |
-| Setup and hold at every corner and mode, DRC, LVS, antennas | clean | not run: no routed layout yet | |
+| Static IR drop per rail | at most 3% | 0.107% | `route-1` |
+| Router violations, LVS | clean | 0, LVS 10 of 10 | `route-1` |
+| Antennas | clean | 36 nets over | `route-1` |
+| DRC | clean | not finished | `route-1` |
 
 ## Status
 
@@ -45,21 +49,23 @@ Closed: the specification, interface manual and review table; the reference
 model with its unit tests; the full RTL; the self-checking bench, whose ten
 runs pass with coverage and mutants; constraints by mode; the flow through
 placement on the designed floorplan with eight scan chains, within 5% of the
-period at the slow corner; the trial clock tree and global route; the
-project's checks of power ratios, gated flops, four-state reset and scan shift.
+period at the slow corner; a clock tree within its insertion and skew limits;
+routing with no router violation, a GDS, LVS, IR drop, equivalence and
+crossings passing in the first sign-off; the project's checks of power
+ratios, gated flops, four-state reset and scan shift.
 
 Open:
 
-- The trial clock tree's insertion delay is 3.04 ns against a limit of
-  2.7 ns, because each clock gate sits where the placer put it and its own
-  tree starts far from its bank.
-- Detailed routing, the GDS and a full sign-off run have not been made, so
-  timing after extraction, hold at the fast corner, DRC, LVS, antennas, IR
-  drop and the hand-off views (GDS, LEF, Liberty, SPEF) are not yet produced
-  or judged.
+- After routing, setup misses by 0.747 ns and hold by 0.119 ns, 36 nets
+  break the antenna ratio, and some slew, capacitance and fanout limits and
+  the typical-corner clock-pin slew are exceeded. Repair on the routed
+  database crashed or stopped in the tool, so the fixes belong before
+  detailed routing or in an ECO that avoids those faults.
+- DRC did not finish on the first GDS, and gate simulation has not been run.
+- The hand-off views (LEF, Liberty at the slow and fast corners, SPEF) are
+  not yet written by the flow.
 - The power ratios were measured on the placed netlist with pin loads only
-  and no clock tree; they are to be measured again on the final netlist with
-  its parasitics. The quarter-rate ratio has 1.6 points of margin.
+  and no clock tree; the quarter-rate ratio has 1.6 points of margin.
 - RTL freeze is not declared.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart, since the
