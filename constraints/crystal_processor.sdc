@@ -20,11 +20,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 }
 
 # test control
-# func holds scan and test low, shift holds both high
+# func holds scan and test low, shift holds both high; the flow's own mode leaves
+# test_mode free as well, so that repair buffers its net to the eight memories and
+# the reset bypass, which a constant would leave to the port's driver alone
 if {$mode eq "shift"} {
   set_case_analysis 1 [get_ports scan_en]
   set_case_analysis 1 [get_ports test_mode]
-} else {
+} elseif {$mode eq "func"} {
   set_case_analysis 0 [get_ports test_mode]
 }
 if {$mode eq "func"} {
@@ -71,7 +73,10 @@ set_output_delay {*}$outside -max $tester [get_ports {scan_out[*]}]
 set_output_delay {*}$outside -min 0.0 [get_ports {scan_out[*]}]
 
 # reset
-if {$mode eq "shift"} {
+if {$mode ne "func"} {
+  # in shift the tester drives rst_n through the bypass to every register; the flow's
+  # own mode leaves test_mode free and times rst_n the same way, so that the hold of
+  # the synchronizer's first stage is repaired against the tester's timing
   set_input_delay {*}$outside -max $tester [get_ports rst_n]
   set_input_delay {*}$outside -min 0.0 [get_ports rst_n]
 } else {

@@ -137,6 +137,49 @@ foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
   }
 }
 utl::report "Split the loads of tree buffers over the fanout limit with $split buffers."
+
+# tree buffers with sinks far apart
+# the free-running registers are few and spread over the core, and the builder hangs
+# them in eights on leaf wires up to 650 um long, whose slew broke the clock-pin limit
+# in route-1; each group of sinks beyond reach of its buffer gets a buffer at the
+# group's centre, and the sinks within reach stay on the buffer
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set reach [expr {150.0 * $dbu}]
+set span [expr {100.0 * $dbu}]
+set far 0
+foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" {clkbuf_* delaybuf_*}] {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  lassign [[sta::sta_to_db_pin $output] getAvgXY] found x0 y0
+  set remote {}
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$distance > $reach} {
+      lappend remote [list $pin $x $y $distance]
+    }
+  }
+  set remote [lsort -real -decreasing -index 3 $remote]
+  while {[llength $remote]} {
+    lassign [lindex $remote 0] seed sx sy
+    set group {}
+    set rest {}
+    foreach item $remote {
+      lassign $item pin x y
+      if {abs($x - $sx) + abs($y - $sy) <= $span && [llength $group] < 8} {
+        lappend group $item
+      } else {
+        lappend rest $item
+      }
+    }
+    set remote $rest
+    set x [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 1}]] / [llength $group]}]
+    set y [expr {[tcl::mathop::+ {*}[lmap item $group {lindex $item 2}]] / [llength $group]}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [lmap item $group {lindex $item 0}] \
+      -location [list [microns $x] [microns $y]] -buffer_name clkbuf_far_$far
+    incr far
+  }
+}
+utl::report "Gave sinks beyond 150 um of their tree buffer $far buffers of their own."
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean arrival of the tree
@@ -150,7 +193,8 @@ report_clock_tree $build/cts/clock_tree.rpt slow
 report_timing_groups $build/cts/timing_before_repair.rpt slow
 
 # repair at the slow and fast corners together
-repair_timing -setup -skip_last_gasp
+# with a margin, since routing read 0.45 ns worse than this estimate in route-1
+repair_timing -setup -skip_last_gasp -setup_margin 0.1
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

@@ -41,7 +41,10 @@ foreach region [[ord::get_db_block] getRegions] {
 }
 
 estimate_parasitics -placement
-repair_design
+# a buffer at every port but the clock, which the electrical sign-off asks for and
+# which keeps the chip's wire apart from the block's logic
+buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp
 detailed_placement
 optimize_mirroring

@@ -33,6 +33,25 @@ if {$step eq "global"} {
   report_overflow $log $build/route/overflow.rpt
 
   estimate_parasitics -global_routing
+  report_timing_groups $build/route/timing_global_before_repair.rpt slow
+
+  # repair with the router's parasitics, since route-1 read 0.45 ns worse after
+  # routing than the estimate at the tree; the moved cells are legalized and
+  # their nets routed again after each step
+  set_max_transition $max_slew [current_design]
+  repair_design -slew_margin 10 -cap_margin 10
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  repair_timing -setup -skip_last_gasp -setup_margin 0.05
+  repair_timing -hold -hold_margin 0.05
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental
+  check_placement -verbose
+  estimate_parasitics -global_routing
+
   write_stage route global
   report_timing_groups $build/route/timing_global.rpt slow
   exit
@@ -42,8 +61,9 @@ read_stage route global
 set ::clock_tree_built 1
 read_constraints
 
-# diodes first, since they are legalized among the cells and fill would leave them no room
-repair_antennas -iterations 5
+# diodes first, since they are legalized among the cells and fill would leave them no room;
+# with a margin, since the router's layers differ from the global route's
+repair_antennas -iterations 5 -ratio_margin 30
 
 # fill goes in ahead of the router, which then sees it; no decap, whose Metal1 breaks spacing
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

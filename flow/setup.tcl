@@ -100,6 +100,10 @@ proc read_constraints {{mode implementation}} {
   if {[llength $unmatched]} {
     utl::error FLW 30 "[llength $unmatched] names in the constraints match nothing."
   }
+  # the kit's fanout limit, which repair keeps only where the constraints name it
+  if {$mode eq "implementation"} {
+    set_max_fanout 8 [current_design]
+  }
 }
 
 # the kit allows 2.5 ns of slew, which repair leaves on long nets driven by the

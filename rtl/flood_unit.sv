@@ -158,7 +158,9 @@ module flood_unit (
   assign sram_request = third_valid | (issue & !forward) | access_valid;
   assign sram_write = third_valid | (access_valid & access_write);
   assign sram_address = third_valid ? third_word : (access_valid ? access_word : candidate_word);
-  assign sram_write_data = third_valid ? updated_word : access_data;
+  // The mask lets only the counter's lane into the memory, so the new count goes to
+  // every lane of the write data, which spares that path the lane merge.
+  assign sram_write_data = third_valid ? {4{new_count}} : access_data;
   assign sram_write_mask = third_valid ? counter_mask : {64{1'b1}};
 
   // word access from the configuration unit
