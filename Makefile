@@ -8,14 +8,13 @@ SIGNOFF ?= signoff
 DESIGN_JSON ?= design.json
 BUILD ?= build/$(DESIGN)
 ABC_DELAY_PS ?= 5000
-CORE_UTILIZATION ?= 53
 
 RTL_FILES := $(addprefix $(dir $(DESIGN_JSON)),$(shell $(PYTHON) -c \
   "import json; print(' '.join(json.load(open('$(DESIGN_JSON)'))['files']))"))
 SDC := constraints/crystal_processor.sdc
 SETUP := flow/setup.tcl
 
-export THREADS BUILD ABC_DELAY_PS CORE_UTILIZATION
+export THREADS BUILD ABC_DELAY_PS
 
 .PHONY: all synth floorplan global_place place cts groute route eco finish ci early check_floorplan clean FORCE
 .DELETE_ON_ERROR:
@@ -45,7 +44,7 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
 $(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/scan.tcl $(SETUP) $(SDC) FORCE
-	$(call stamp,CORE_UTILIZATION)
+	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 	$(OPENROAD) -log $(@D)/floorplan.log flow/floorplan.tcl
@@ -119,7 +118,7 @@ check_floorplan: $(BUILD)/place/global.odb
 early: $(BUILD)/place/global.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml --early $(BUILD)/place/global.odb $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
-include mk/verify.mk mk/checks.mk
+include mk/verify.mk mk/checks.mk mk/layout_checks.mk mk/views.mk
 
 clean:
 	rm -rf $(BUILD)

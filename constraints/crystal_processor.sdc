@@ -40,7 +40,10 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # drivers and loads
-set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+# the Liberty views leave the ports' drivers to the chip
+if {!([info exists ::views] && $::views)} {
+  set_driving_cell -lib_cell sg13g2_buf_2 -pin X [all_inputs]
+}
 set_load 0.010 [get_ports in_*]
 set_load 0.020 [get_ports out_*]
 set_load 0.020 [get_ports scan_out*]

@@ -195,6 +195,10 @@ report_timing_groups $build/cts/timing_before_repair.rpt slow
 # repair at the slow and fast corners together
 # with a margin, since routing read 0.45 ns worse than this estimate in route-1
 repair_timing -setup -skip_last_gasp -setup_margin 0.1
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp -setup_margin 0.1 -skip_buffering
+}
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose

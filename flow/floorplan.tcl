@@ -31,23 +31,18 @@ foreach inst [$block getInsts] {
 odb::dbDoubleProperty_create $block synth_cell_area $cell_area
 odb::dbDoubleProperty_create $block macro_area $macro_area
 
-# outline: width to height 1.2, cells and SRAMs at the starting utilization of the core;
-# the margins are whole tracks and rows
-set utilization [expr {$::env(CORE_UTILIZATION) / 100.0}]
-set aspect 1.2
+# outline, fixed at RTL freeze: width to height 1.2, with the cells and SRAMs of the
+# frozen netlist at 53% of the core; the margins are whole tracks and rows
+set die_width 1782.72
+set die_height 1485.54
 set margin_x 10.08
 set margin_y 11.34
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-set b [expr {-2.0 * ($aspect * $margin_y + $margin_x)}]
-set c [expr {4.0 * $margin_x * $margin_y - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-set core_width [expr {round(($aspect * $die_height - 2 * $margin_x) / $site_width) * $site_width}]
-set core_height [expr {round(($die_height - 2 * $margin_y) / $row_height) * $row_height}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+set utilization [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]
 odb::dbDoubleProperty_create $block core_utilization $utilization
-utl::report [format "Outline %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2" \
-  $die_width $die_height $core_width $core_height $cell_area $macro_area]
+utl::report [format "Outline %.2f x %.2f um, core %.2f x %.2f um, cells %.0f um2, SRAMs %.0f um2, utilization %.2f%%" \
+  $die_width $die_height $core_width $core_height $cell_area $macro_area [expr {100.0 * $utilization}]]
 
 initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]

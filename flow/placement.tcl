@@ -46,6 +46,10 @@ estimate_parasitics -placement
 buffer_ports -inputs -outputs -buffer_cell sg13g2_buf_2
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_last_gasp
+if {[remove_rebuffer_chains]} {
+  estimate_parasitics -placement
+  repair_timing -setup -skip_last_gasp -skip_buffering
+}
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -45,6 +45,10 @@ if {$step eq "global"} {
   global_route -end_incremental
   estimate_parasitics -global_routing
   repair_timing -setup -skip_last_gasp -setup_margin 0.05
+  if {[remove_rebuffer_chains]} {
+    estimate_parasitics -global_routing
+    repair_timing -setup -skip_last_gasp -setup_margin 0.05 -skip_buffering
+  }
   repair_timing -hold -hold_margin 0.05
   global_route -start_incremental
   detailed_placement

@@ -193,6 +193,35 @@ proc write_stage {stage {name ""}} {
   write_db $build/$stage/$name.odb
 }
 
+# repair_timing strings rebuffer cells one after another on some paths; place-4 had 25
+# in a row (3 ns) on a divider path, so every rebuffer that drives or is driven by
+# another goes, and later passes repair without buffering
+proc remove_rebuffer_chains {} {
+  set names {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match rebuffer* [$inst getName]]} continue
+    set chained 0
+    foreach iterm [[[$inst findITerm A] getNet] getITerms] {
+      if {[$iterm isOutputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set chained 1
+      }
+    }
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match rebuffer* [[$iterm getInst] getName]]} {
+        set chained 1
+      }
+    }
+    if {$chained} {
+      lappend names [$inst getName]
+    }
+  }
+  if {[llength $names]} {
+    remove_buffers {*}$names
+  }
+  utl::report "Removed [llength $names] rebuffer cells in chains."
+  return [llength $names]
+}
+
 proc microns {value} {
   expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}
 }

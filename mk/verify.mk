@@ -36,6 +36,9 @@ signoff: finish
 	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gating GATING_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
-	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/eco/$(DESIGN).spef || status=1; \
 	$(MAKE) scan_shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
+	$(MAKE) clock_check || status=1; \
+	$(MAKE) layout_check || status=1; \
+	$(MAKE) views || status=1; \
 	exit $$status
