@@ -281,8 +281,27 @@ Floorplan
 ---------
 
 The die is a rectangle of width to height 1.2:1, sized for 53% utilization
-of the core by the standard cells and SRAMs of the first synthesis. The
-outline is fixed at RTL freeze.
+of the core by the standard cells and SRAMs of the frozen netlist. The RTL was
+frozen at commit c448a72, and the outline is fixed from it.
+
+.. list-table:: Outline at RTL freeze
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Die
+     - 1782.72 x 1485.54 um, 2,648,302 um2
+   * - Core
+     - 1762.56 x 1462.86 um, 2,578,379 um2
+   * - Standard cells of the frozen netlist
+     - 621,035 um2
+   * - SRAMs
+     - 745,444 um2 (eight of 93,181 um2)
+   * - Starting utilization of the core
+     - 53.0%
+
+Later RTL changes need a reason from a report, a review finding or a failing
+test.
 
 The SRAMs (784.48 x 118.78 um, pins along one long edge on Metal2) stand in
 four rows of two, split by a gap of about 100 um in the middle of the die.

@@ -30,10 +30,12 @@ picture:
 
 # full sign-off from a clean build: the layout to GDS, the command, and the
 # project's own checks of what the command does not measure
-# every part runs, and the target fails if any part failed
+# every part runs, and the target fails if any part failed; SIGNOFF_ARGS=--record
+# renews runs/signoff.csv, which is then committed
+SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full || status=1; \
+	$(SIGNOFF) run $(CONFIG) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gating GATING_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/eco/$(DESIGN).spef || status=1; \
