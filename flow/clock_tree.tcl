@@ -138,11 +138,12 @@ foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
 }
 utl::report "Split the loads of tree buffers over the fanout limit with $split buffers."
 
-# tree buffers with sinks far apart
+# leaf buffers with registers far apart
 # the free-running registers are few and spread over the core, and the builder hangs
 # them in eights on leaf wires up to 650 um long, whose slew broke the clock-pin limit
-# in route-1; each group of sinks beyond reach of its buffer gets a buffer at the
-# group's centre, and the sinks within reach stay on the buffer
+# in route-1; each group of registers beyond reach of its buffer gets a buffer at the
+# group's centre, and the registers within reach stay on the buffer. Other loads are
+# the tree's own branches, which are far apart by design
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
 set reach [expr {150.0 * $dbu}]
 set span [expr {100.0 * $dbu}]
@@ -152,6 +153,7 @@ foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" {clkbuf_* de
   lassign [[sta::sta_to_db_pin $output] getAvgXY] found x0 y0
   set remote {}
   foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    if {![string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]]} continue
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     set distance [expr {abs($x - $x0) + abs($y - $y0)}]
     if {$distance > $reach} {
@@ -179,7 +181,7 @@ foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" {clkbuf_* de
     incr far
   }
 }
-utl::report "Gave sinks beyond 150 um of their tree buffer $far buffers of their own."
+utl::report "Gave registers beyond 150 um of their leaf buffer $far buffers of their own."
 set_propagated_clock [all_clocks]
 
 # port budgets now count from the mean arrival of the tree

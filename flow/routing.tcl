@@ -44,12 +44,10 @@ if {$step eq "global"} {
   detailed_placement
   global_route -end_incremental
   estimate_parasitics -global_routing
-  repair_timing -setup -skip_last_gasp -setup_margin 0.05
-  if {[remove_rebuffer_chains]} {
-    estimate_parasitics -global_routing
-    repair_timing -setup -skip_last_gasp -setup_margin 0.05 -skip_buffering
-  }
-  repair_timing -hold -hold_margin 0.05
+  # buffer removal with global routes in place crashes in the router's net removal
+  # (signal 11 in GlobalRouter::removeNet), so this pass keeps every buffer
+  repair_timing -setup -skip_last_gasp -setup_margin 0.05 -skip_buffer_removal
+  repair_timing -hold -hold_margin 0.05 -skip_buffer_removal
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental
