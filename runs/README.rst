@@ -79,12 +79,34 @@ are estimated from the placement.
      - 0
      - 0
      - n/a
+   * - ``place-4``
+     - 2026-12-25
+     - c448a72
+     - detailed placement
+     - -0.452
+     - -1.2
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``route-2``
+     - 2026-12-25
+     - a1c8504
+     - routed, GDS, sign-off
+     - -0.756
+     - -23.7
+     - -0.002
+     - 0
+     - 0
+     - 994,161
 
 The cell area counts every standard cell, fill aside. The figures of
-``route-1`` are the sign-off command's, with extracted parasitics; its DRC
-count is the router's, since the deck did not finish. The figures of
+``route-1`` and ``route-2`` are the sign-off command's, with extracted
+parasitics. The DRC count of ``route-1`` is the router's, since the deck did
+not finish; that of ``route-2`` is the deck's. The figures of
 ``review-1`` are after the trial clock tree and its repair, with a propagated
 clock and wires estimated from the placement; its overflow is that of the
 global route that followed. The layout picture
-``place-2.png`` shows the placement of ``place-2``, and ``layout.png`` that of
-``place-3``.
+``place-2.png`` shows the placement of ``place-2``, and ``layout.png`` the
+final database of ``route-2``. ``signoff.csv`` holds the sign-off command's
+main figures of ``route-2``, written by its ``--record`` option.

@@ -7,70 +7,79 @@ the crystal of each gamma by a maximum-likelihood search over per-crystal
 light tables, splits two-crystal events, bins depth of interaction, counts a
 32x32 Anger flood map per block, and sends one record per event to the
 coincidence packetizer. It is one flat hard macro in IHP SG13G2 at 140 MHz,
-with eight 256x64 SRAMs and about 34,000 standard cells (48,000 after
-scan, buffering and repair).
+with eight 256x64 SRAMs and about 34,000 standard cells (55,000 after
+scan, buffering, the clock tree and repair).
 
 ![placed layout](runs/layout.png)
 
 ## Targets and results
 
-Figures are from commit 3366474 of the RTL, in the runs named; `route-1`
-used the flow as committed with this README. The block is not signed off:
-the first routed layout misses setup, hold, antenna, electrical and clock-slew
-items, and its DRC run did not finish (`signoff/pending`).
+The RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um,
+2,648,302 um2). Figures are from `route-2`, one `make signoff` from a clean
+checkout at commit a1c8504, unless another run is named. The block is not
+signed off: the sign-off command gave SIGNOFF FAIL, with setup, hold, antenna
+and one capacitance pin open, and the project's checks miss the skew and the
+power ratios (`signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | worst setup -0.747 ns after routing, extracted (-0.255 ns at placement) | `route-1`, `place-3` |
-| Hold, every corner and mode | 0 | -0.119 ns | `route-1` |
+| Core clock, slow corner | 7.14 ns | worst setup -0.756 ns, 99 endpoints | `route-2` |
+| Hold, every corner and mode | 0 | -0.002 ns at the fast corner, 2 endpoints | `route-2` |
 | Sustained single-crystal events | at most 32 cycles each | 32 | bench `workload` |
 | Sustained two-crystal events | at most 64 cycles each | 64 | bench `double` |
 | Latency, single-crystal event | at most 48 cycles | 47 | bench `latency` |
 | Latency, two-crystal event | at most 81 cycles | 79 | bench `latency` |
-| Coverage of lines and branches | at least 90% | 100%, 99.0% | `make verify` |
-| Mutants caught | 85% overall, 70% in control | 100%, 95% | `make verify` |
-| Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `scripts/gating_share.py`, `place-3` netlist |
-| Idle power over full load | at most 15% | 5.5% (0.84 of 15.32 mW) | `scripts/power_ratio.py`, `place-3` netlist, pin loads only, ideal clock |
-| Quarter-rate power over full load | at most 40% | 38.4% (5.88 of 15.32 mW) | as above |
-| Clock insertion delay, slow corner | at most 2.7 ns | 2.262 to 2.655 ns (sign-off mean 2.245 ns) | `route-1` |
-| Clock skew, slow corner | at most 0.6 ns | 0.392 ns (sign-off 0.552 ns) | `route-1` |
-| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 853 and 852 flops, clean, tables unchanged | `scripts/scan_shift.py`, `place-3` netlist |
-| Utilization at the outline | 53% | 52.98%, die 1782.24 x 1485.54 um | `place-3` |
-| Width to height | 1.2:1 | 1.1997 | `place-3` |
-| Global route overflow | none | 0 | `review-1` |
-| Static IR drop per rail | at most 3% | 0.107% | `route-1` |
-| Router violations, LVS | clean | 0, LVS 10 of 10 | `route-1` |
-| Antennas | clean | 36 nets over | `route-1` |
-| DRC | clean | not finished | `route-1` |
+| Coverage of lines and branches | at least 90% | 100%, 99.0% | `route-2` |
+| Mutants caught | 85% overall, 70% in control | 100%, 95% | `route-2` |
+| Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `make gating`, `route-2` netlist |
+| Idle power over full load | at most 15% | 16.4% (5.71 of 34.80 mW) | `make power`, `route-2` netlist and SPEF |
+| Quarter-rate power over full load | at most 40% | 46.5% (16.18 of 34.80 mW) | as above |
+| Clock insertion delay, slow corner | at most 2.7 ns | 2.448 ns | `make clock_check`, `route-2` |
+| Clock skew, slow corner | at most 0.6 ns | 0.628 ns | as above |
+| Clock-pin slew, typical corner | at most 150 ps | 79.4 ps | `route-2` |
+| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 852 to 853 flops, clean, tables unchanged | `make scan_shift`, `route-2` netlist |
+| Starting utilization at the outline | 53% | 53.0% | frozen netlist |
+| Utilization after routing | at most 70% | 67.47% | `make layout_check`, `route-2` |
+| Width to height | 1.2:1 | 1.2000 | frozen outline |
+| Global route overflow | none | 0 | `route-2` |
+| Static IR drop per rail | at most 3% | 0.111% | `route-2` |
+| DRC, router violations, LVS | clean | 0 markers, 0, LVS 10 of 10 | `route-2` |
+| Antennas | clean | 27 nets over | `route-2` |
+| Slew, capacitance, fanout, port buffers | within limits | 1 capacitance pin over (69.4 fF of 64) | `route-2` |
+| TopMetal2 | none | none | `make layout_check`, `route-2` |
 
 ## Status
 
 Closed: the specification, interface manual and review table; the reference
-model with its unit tests; the full RTL; the self-checking bench, whose ten
-runs pass with coverage and mutants; constraints by mode; the flow through
-placement on the designed floorplan with eight scan chains, within 5% of the
-period at the slow corner; a clock tree within its insertion and skew limits;
-routing with no router violation, a GDS, LVS, IR drop, equivalence and
-crossings passing in the first sign-off; the project's checks of power
-ratios, gated flops, four-state reset and scan shift.
+model with its unit tests; the RTL, frozen at c448a72 with the outline in the
+specification; the self-checking bench, whose ten runs pass with coverage
+(in CI) and mutants; constraints by mode; the flow from RTL to GDS with scan,
+the clock tree, repair at global route, routing and fill, run end to end by
+`make signoff` from a clean checkout (`route-2`); DRC, LVS, IR drop,
+equivalence, crossings, gate simulation, clock-pin slew and port buffers in
+the sign-off; the project's checks of insertion delay, gated flops,
+four-state reset, scan shift, utilization and TopMetal2; the hand-off views
+(GDS, LEF, netlist, SPEF, Liberty at the slow, typical and fast corners, SDC
+for both modes) built by `make views`.
 
 Open:
 
-- After routing, setup misses by 0.747 ns and hold by 0.119 ns, 36 nets
-  break the antenna ratio, and some slew, capacitance and fanout limits and
-  the typical-corner clock-pin slew are exceeded. Repair on the routed
-  database crashed or stopped in the tool, so the fixes belong before
-  detailed routing or in an ECO that avoids those faults.
-- DRC did not finish on the first GDS, and gate simulation has not been run.
-- The hand-off views (LEF, Liberty at the slow and fast corners, SPEF) are
-  not yet written by the flow.
-- The power ratios were measured on the placed netlist with pin loads only
-  and no clock tree; the quarter-rate ratio has 1.6 points of margin.
-- RTL freeze is not declared.
+- Setup misses by 0.756 ns on the flood write into the flood SRAMs' pin
+  registers, whose clock arrives 0.66 ns before that of the flood units after
+  routing, and hold by 0.002 ns on two scan paths.
+- 27 nets break the antenna ratio after routing, and one SRAM output drives
+  69.4 fF against its 64 fF limit.
+- The clock skew of 0.628 ns is over 0.6 ns.
+- The clock tree takes half of the full-load power and nearly all of the idle
+  power, so the idle and quarter-rate ratios miss their limits (16.4% and
+  46.5%). Its buffers are `sg13g2_buf_16` throughout the trunk and the
+  builder's delay buffers.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart, since the
   bit clears from the stage before it and the SRAM enables are held off
   during reset.
+- The sign-off's DRC ran without the kit's density rules, which the command
+  leaves out of a plain block by default, and no metal fill is drawn.
 
 ## Using the repository
 
@@ -80,17 +89,21 @@ needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off of lock, design, bench and mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
+| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/` |
 | `make signoff` | The whole flow, the sign-off command and the project's own checks |
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the share of gated flops, the four-state reset check and the scan shift simulation |
+| `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
+| `make views` | The hand-off views of the final layout, in `build/crystal_processor/views/` |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
 
 The sign-off of the project is the installed `signoff` command, which this
 repository needs and does not contain. It is configured in
 `signoff/crystal_processor.toml`, which includes the locked limits in
 `signoff/crystal_processor.limits.toml`. Items that are not yet met stand in
-`signoff/pending`, each with its figure and reason.
+`signoff/pending`, each with its figure and reason; the project's own checks
+stand there under keys without a colon. `runs/signoff.csv` holds the
+command's main figures, written by `make signoff SIGNOFF_ARGS=--record`.
 
 Tools used as installed: Yosys with its built-in SystemVerilog front end,
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest,
