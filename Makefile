@@ -90,14 +90,15 @@ $(BUILD)/route/inputs.sha: $(BUILD)/route/global.odb flow/routing.tcl $(SETUP) $
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	ROUTE_STEP=detail $(OPENROAD) -log $(@D)/route.log flow/routing.tcl
 
-# engineering changes on the routed database, when flow/eco.tcl has any
+# repair on the routed database: extraction, then repair and routing of the changed nets
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(SETUP) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	$(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	ECO_STEP=extract $(OPENROAD) -log $(@D)/extract.log flow/eco.tcl
+	ECO_STEP=repair $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
 
 # fill, final database and GDS
 finish: $(BUILD)/final/$(DESIGN).gds

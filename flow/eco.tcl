@@ -1,28 +1,102 @@
 source [file join [file dirname [info script]] setup.tcl]
 
+# one SPEF per corner; the kit's extraction rules are nominal, and the sign-off takes
+# the capacitance 12% above them at the slow corner and 12% below at the fast one
+proc extract_corners {stem} {
+  global orfs_platform
+  foreach {corner factor} {typ 1.0 slow 1.12 fast 0.88} {
+    extract_parasitics -ext_model_file $orfs_platform/rcx_patterns.rules
+    if {$factor != 1.0} {
+      adjust_rc -cc_factor $factor -gndc_factor $factor
+    }
+    write_spef ${stem}_$corner.spef
+  }
+  foreach corner {typ slow fast} {
+    read_spef -corner $corner ${stem}_$corner.spef
+  }
+}
+
+proc report_slack {label} {
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::report [format "%s worst slack: setup %.3f ns, hold %.3f ns" $label $setup $hold]
+}
+
 read_stage route
 set ::clock_tree_built 1
 read_constraints
 set_max_transition $max_slew [current_design]
-
-# written ahead of extraction, which drops the router's patches
-write_stage eco
-
-# parasitics of the routed wires
-set spef $build/eco/$design.spef
 file mkdir $build/eco
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $orfs_platform/rcx_patterns.rules
-write_spef $spef
-foreach corner $corner_names {
-  read_spef -corner $corner $spef
-}
-report_timing_groups $build/eco/timing_routed.rpt slow
 
-# slack and antennas are reported only: repair_timing on the routed database stops
-# with RSZ-0074 after global_route -start_incremental, and buffer removal crashes it;
-# repair_antennas moves cells under their wires, and detailed_route then stops with DRT-1010
-set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
-set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-set antennas [check_antennas -report_file $build/eco/antenna_routed.rpt]
-utl::report [format "Routed worst slack: setup %.3f ns, hold %.3f ns, %d antenna violations" $setup $hold $antennas]
+# extraction drops the router's patches from the database, so the routed database is
+# extracted in a session of its own and read again for the repair
+set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
+if {$step eq "extract"} {
+  extract_corners $build/eco/routed
+  report_timing_groups $build/eco/timing_routed.rpt slow
+  report_slack Routed
+  exit
+}
+
+foreach corner {typ slow fast} {
+  read_spef -corner $corner $build/eco/routed_$corner.spef
+}
+
+# cells as routed
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  set placed([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+
+# repair on the extracted parasitics, with the changed nets estimated on their global
+# routes; setup repair only sizes and swaps, since rebuffering stopped on a net that
+# the global router could not rebuild (RSZ-0074)
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -setup_margin 0.05
+repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+detailed_placement
+
+# nets to route again: those of changed or moved cells, and every net at an SRAM or a
+# port pin, whose off-grid jogs the router cannot read back (DRT-1010)
+set nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+  if {[info exists placed($name)] && $placed($name) eq $now && ![[$inst getMaster] isBlock]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set nets [$net getName] $net
+    }
+  }
+}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set nets [$net getName] $net
+  }
+}
+dict for {name net} $nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+utl::report "Routing [dict size $nets] nets again."
+global_route -end_incremental
+detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+
+filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+global_connect
+check_placement -verbose
+check_antennas -report_file $build/eco/antenna.rpt
+
+write_stage eco
+
+extract_corners $build/eco/final
+file copy -force $build/eco/final_typ.spef $build/eco/$design.spef
+report_timing_groups $build/eco/timing.rpt slow
+report_slack Final

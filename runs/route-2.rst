@@ -85,6 +85,42 @@ slew (79 ps) and the port buffers. The misses:
      - 169.7 ps
      - pass, 79.4 ps
 
+.. list-table:: Worst slack by mode and corner (sign-off command, ns)
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup
+     - TNS
+     - Hold
+   * - func, slow
+     - -0.756
+     - -23.65
+     - 0.048
+   * - func, typical
+     - 1.202
+     - 0
+     - 0.032
+   * - func, fast
+     - 1.488
+     - 0
+     - -0.002
+   * - shift, slow
+     - 17.686
+     - 0
+     - 0.113
+   * - shift, typical
+     - 20.163
+     - 0
+     - 0.043
+   * - shift, fast
+     - 21.540
+     - 0
+     - -0.002
+
+Both hold misses are the scan path from ``result_stage.zero_reg`` into
+``output_queue.write_index[1]_reg/SCD``, 3 ps in all. Port skew is within its
+limits (0.236 ns of 0.5 in func, 0.328 ns of 1.2 in shift, slow corner).
+
 The worst setup path is again the flood write::
 
    Startpoint: flood_unit0.third_forward_reg
