@@ -90,15 +90,19 @@ $(BUILD)/route/inputs.sha: $(BUILD)/route/global.odb flow/routing.tcl $(SETUP) $
 $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 	ROUTE_STEP=detail $(OPENROAD) -log $(@D)/route.log flow/routing.tcl
 
-# repair on the routed database: extraction, then repair and routing of the changed nets
+# repair on the routed database in rounds: extraction, then repair and routing of the
+# changed nets
+ECO_ROUNDS ?= 2
 eco: $(BUILD)/eco/$(DESIGN).odb
 
 $(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(SETUP) $(SDC) FORCE
-	$(stamp)
+	$(call stamp,ECO_ROUNDS)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha
-	ECO_STEP=extract $(OPENROAD) -log $(@D)/extract.log flow/eco.tcl
-	ECO_STEP=repair $(OPENROAD) -log $(@D)/eco.log flow/eco.tcl
+	for round in $(shell seq $(ECO_ROUNDS)); do \
+	  ECO_ROUND=$$round ECO_STEP=extract $(OPENROAD) -log $(@D)/extract_$$round.log flow/eco.tcl || exit 1; \
+	  ECO_ROUND=$$round ECO_ROUNDS=$(ECO_ROUNDS) ECO_STEP=repair $(OPENROAD) -log $(@D)/eco_$$round.log flow/eco.tcl || exit 1; \
+	done
 
 # fill, final database and GDS
 finish: $(BUILD)/final/$(DESIGN).gds

@@ -216,7 +216,9 @@ Flood unit
 An increment reads its word in its first cycle, registers the read data in its
 second, selects the forwarded word and adds one with saturation in its third,
 and writes the word back from the registers at the SRAM pins, with the bit mask
-of the one counter, in its fourth. Increments of one block come at least three
+of the one counter, in its fourth. The write data carries the new count in
+all four counter fields, since the mask admits only the one counter, and the
+full updated word goes only to the forwarding register. Increments of one block come at least three
 cycles apart, because the Anger unit takes one event every third cycle.
 
 The SRAM has one port, and a write is served before a read in the same cycle.

@@ -22,7 +22,15 @@ proc report_slack {label} {
   utl::report [format "%s worst slack: setup %.3f ns, hold %.3f ns" $label $setup $hold]
 }
 
-read_stage route
+# each round repairs the database of the round before, the first that of the routing
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+set rounds [expr {[info exists ::env(ECO_ROUNDS)] ? $::env(ECO_ROUNDS) : 1}]
+if {$round == 1} {
+  read_stage route
+} else {
+  read_stage eco round[expr {$round - 1}]
+}
+set stem $build/eco/round$round
 set ::clock_tree_built 1
 read_constraints
 set_max_transition $max_slew [current_design]
@@ -33,14 +41,14 @@ define_process_corner -ext_model_index 0 X
 # extracted in a session of its own and read again for the repair
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 if {$step eq "extract"} {
-  extract_corners $build/eco/routed
-  report_timing_groups $build/eco/timing_routed.rpt slow
-  report_slack Routed
+  extract_corners ${stem}_routed
+  report_timing_groups ${stem}_timing_routed.rpt slow
+  report_slack "Round $round, routed"
   exit
 }
 
 foreach corner {typ slow fast} {
-  read_spef -corner $corner $build/eco/routed_$corner.spef
+  read_spef -corner $corner ${stem}_routed_$corner.spef
 }
 
 # cells as routed
@@ -87,16 +95,21 @@ dict for {name net} $nets {
 }
 utl::report "Routing [dict size $nets] nets again."
 global_route -end_incremental
-detailed_route -output_drc $build/eco/drc.rpt -verbose 1
+detailed_route -output_drc ${stem}_drc.rpt -verbose 1
 
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
-check_antennas -report_file $build/eco/antenna.rpt
+check_antennas -report_file ${stem}_antenna.rpt
 
-write_stage eco
+write_stage eco round$round
+if {$round == $rounds} {
+  write_stage eco
+}
 
-extract_corners $build/eco/final
-file copy -force $build/eco/final_typ.spef $build/eco/$design.spef
-report_timing_groups $build/eco/timing.rpt slow
-report_slack Final
+extract_corners ${stem}_final
+report_timing_groups ${stem}_timing.rpt slow
+report_slack "Round $round, repaired"
+if {$round == $rounds} {
+  file copy -force ${stem}_final_typ.spef $build/eco/$design.spef
+}
