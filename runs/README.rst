@@ -99,14 +99,36 @@ are estimated from the placement.
      - 0
      - 0
      - 994,161
+   * - ``eco-2``
+     - 2026-12-26
+     - 525a81a
+     - one ECO round, GDS, sign-off
+     - -0.489
+     - -0.5
+     - 0.040
+     - 0
+     - 0
+     - 995,989
+   * - ``eco-3``
+     - 2026-12-26
+     - 70055f5
+     - two ECO rounds, GDS, sign-off
+     - 0.157
+     - 0
+     - 0.040
+     - 0
+     - 0
+     - 996,102
 
 The cell area counts every standard cell, fill aside. The figures of
-``route-1`` and ``route-2`` are the sign-off command's, with extracted
-parasitics. The DRC count of ``route-1`` is the router's, since the deck did
-not finish; that of ``route-2`` is the deck's. The figures of
+``route-1``, ``route-2``, ``eco-2`` and ``eco-3`` are the sign-off command's,
+with extracted parasitics; the overflow of the ECO runs is that of
+``route-2``, whose routed database they repaired. ``eco-1`` records trials of
+the ECO stage outside make. The DRC count of ``route-1`` is the router's, since the deck did
+not finish; the later ones are the deck's. The figures of
 ``review-1`` are after the trial clock tree and its repair, with a propagated
 clock and wires estimated from the placement; its overflow is that of the
 global route that followed. The layout picture
 ``place-2.png`` shows the placement of ``place-2``, and ``layout.png`` the
-final database of ``route-2``. ``signoff.csv`` holds the sign-off command's
-main figures of ``route-2``, written by its ``--record`` option.
+final database of ``eco-3``. ``signoff.csv`` holds the sign-off command's
+main figures of ``eco-3``, written by its ``--record`` option.

@@ -169,4 +169,5 @@ given 5.5% and 38.4% with an ideal clock and pin loads, so the ratios now rest
 on the tree: its trunk and the delay buffers that balance the gated branches
 run in every cycle, and are built from ``sg13g2_buf_16``.
 
-The layout picture ``layout.png`` shows this run's final database.
+The layout picture of this run was in ``layout.png`` until ``eco-3`` took its
+place; the two differ only in the cells of the ECO rounds.

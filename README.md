@@ -15,38 +15,39 @@ scan, buffering, the clock tree and repair).
 ## Targets and results
 
 The RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um,
-2,648,302 um2). Figures are from `route-2`, one `make signoff` from a clean
-checkout at commit a1c8504, unless another run is named. The block is not
-signed off: the sign-off command gave SIGNOFF FAIL, with setup, hold, antenna
+2,648,302 um2). Figures are from `eco-3`, one `make signoff` at commit
+70055f5 that began at the ECO stage on the routed database of `route-2` (a
+`make signoff` from a clean checkout at a1c8504), unless another run is
+named. The block is not signed off: the sign-off command leaves the antennas
 and one capacitance pin open, and the project's checks miss the skew and the
 power ratios (`signoff/pending`).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | worst setup -0.756 ns, 99 endpoints | `route-2` |
-| Hold, every corner and mode | 0 | -0.002 ns at the fast corner, 2 endpoints | `route-2` |
+| Core clock, slow corner | 7.14 ns | worst setup +0.157 ns (func, slow); met in both modes at every corner | `eco-3` |
+| Hold, every corner and mode | 0 | worst +0.040 ns (func, fast) | `eco-3` |
 | Sustained single-crystal events | at most 32 cycles each | 32 | bench `workload` |
 | Sustained two-crystal events | at most 64 cycles each | 64 | bench `double` |
 | Latency, single-crystal event | at most 48 cycles | 47 | bench `latency` |
 | Latency, two-crystal event | at most 81 cycles | 79 | bench `latency` |
-| Coverage of lines and branches | at least 90% | 100%, 99.0% | `route-2` |
-| Mutants caught | 85% overall, 70% in control | 100%, 95% | `route-2` |
-| Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `make gating`, `route-2` netlist |
-| Idle power over full load | at most 15% | 16.4% (5.71 of 34.80 mW) | `make power`, `route-2` netlist and SPEF |
+| Coverage of lines and branches | at least 90% | 100%, 99.0% | `eco-3` |
+| Mutants caught | 85% overall, 70% in control | 100%, 95% | `eco-3` |
+| Flops behind clock gates | at least 90% (at most 2% free) | 98.51% (1.49% free) | `make gating`, `eco-3` netlist |
+| Idle power over full load | at most 15% | 16.4% (5.71 of 34.80 mW) | `make power`, `eco-3` netlist and SPEF |
 | Quarter-rate power over full load | at most 40% | 46.5% (16.18 of 34.80 mW) | as above |
-| Clock insertion delay, slow corner | at most 2.7 ns | 2.448 ns | `make clock_check`, `route-2` |
-| Clock skew, slow corner | at most 0.6 ns | 0.628 ns | as above |
-| Clock-pin slew, typical corner | at most 150 ps | 79.4 ps | `route-2` |
-| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 852 to 853 flops, clean, tables unchanged | `make scan_shift`, `route-2` netlist |
+| Clock insertion delay, slow corner | at most 2.7 ns | 2.450 ns | `make clock_check`, `eco-3` |
+| Clock skew, slow corner | at most 0.6 ns | 0.612 ns | as above |
+| Clock-pin slew, typical corner | at most 150 ps | 77.3 ps | `eco-3` |
+| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 852 to 853 flops, clean, tables unchanged | `make scan_shift`, `eco-3` netlist |
 | Starting utilization at the outline | 53% | 53.0% | frozen netlist |
-| Utilization after routing | at most 70% | 67.47% | `make layout_check`, `route-2` |
+| Utilization after routing | at most 70% | 67.54% | `make layout_check`, `eco-3` |
 | Width to height | 1.2:1 | 1.2000 | frozen outline |
 | Global route overflow | none | 0 | `route-2` |
-| Static IR drop per rail | at most 3% | 0.111% | `route-2` |
-| DRC, router violations, LVS | clean | 0 markers, 0, LVS 10 of 10 | `route-2` |
-| Antennas | clean | 27 nets over | `route-2` |
-| Slew, capacitance, fanout, port buffers | within limits | 1 capacitance pin over (69.4 fF of 64) | `route-2` |
-| TopMetal2 | none | none | `make layout_check`, `route-2` |
+| Static IR drop per rail | at most 3% | 0.110% | `eco-3` |
+| DRC, router violations, LVS | clean | 0 markers, 0, LVS 10 of 10 | `eco-3` |
+| Antennas | clean | 34 nets over | `eco-3` |
+| Slew, capacitance, fanout, port buffers | within limits | 1 capacitance pin over (`table_ram2.memory/A_DOUT[19]`, 70.1 fF of 64) | `eco-3` |
+| TopMetal2 | none | none | `make layout_check`, `eco-3` |
 
 ## Status
 
@@ -54,26 +55,28 @@ Closed: the specification, interface manual and review table; the reference
 model with its unit tests; the RTL, frozen at c448a72 with the outline in the
 specification; the self-checking bench, whose ten runs pass with coverage
 (in CI) and mutants; constraints by mode; the flow from RTL to GDS with scan,
-the clock tree, repair at global route, routing and fill, run end to end by
-`make signoff` from a clean checkout (`route-2`); DRC, LVS, IR drop,
-equivalence, crossings, gate simulation, clock-pin slew and port buffers in
-the sign-off; the project's checks of insertion delay, gated flops,
-four-state reset, scan shift, utilization and TopMetal2; the hand-off views
-(GDS, LEF, netlist, SPEF, Liberty at the slow, typical and fast corners, SDC
-for both modes) built by `make views`.
+the clock tree, repair at global route, routing, fill and two ECO rounds on
+the routed database, run by `make signoff` (`route-2` from a clean checkout,
+`eco-3` from its routed database on); setup and hold in both modes at every
+corner, DRC, LVS, IR drop, equivalence, crossings, gate simulation, clock-pin
+slew and port buffers in the sign-off; the project's checks of insertion
+delay, gated flops, four-state reset, scan shift, utilization and TopMetal2;
+the hand-off views (GDS, LEF, netlist, SPEF, Liberty at the slow, typical and
+fast corners, SDC for both modes) built by `make views`.
 
 Open:
 
-- Setup misses by 0.756 ns on the flood write into the flood SRAMs' pin
-  registers, whose clock arrives 0.66 ns before that of the flood units after
-  routing, and hold by 0.002 ns on two scan paths.
-- 27 nets break the antenna ratio after routing, and one SRAM output drives
-  69.4 fF against its 64 fF limit.
-- The clock skew of 0.628 ns is over 0.6 ns.
+- 34 nets break the antenna ratio after routing. The ECO stage routes nets
+  again without antenna repair.
+- One SRAM output (`table_ram2.memory/A_DOUT[19]`) drives 70.1 fF against its
+  64 fF limit.
+- The clock skew is 0.612 ns against 0.6 ns.
 - The clock tree takes half of the full-load power and nearly all of the idle
-  power, so the idle and quarter-rate ratios miss their limits (16.4% and
-  46.5%). Its buffers are `sg13g2_buf_16` throughout the trunk and the
-  builder's delay buffers.
+  power, so the idle and quarter-rate ratios miss their limits. The trunk
+  and the delay buffers that the tree builder adds upstream of the clock
+  gates run in every cycle, and are `sg13g2_buf_16` cells. A trial tree with
+  only `sg13g2_buf_4` and `sg13g2_buf_8` saved 3% of the clock power at the
+  tree stage and took the insertion delay to 2.806 ns, so it was not taken.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart, since the
   bit clears from the stage before it and the SRAM enables are held off
@@ -90,7 +93,7 @@ needs.
 | Command | What it does |
 |---|---|
 | `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
-| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/` |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/`; `make eco` repairs the routed database in `ECO_ROUNDS` rounds (2) |
 | `make signoff` | The whole flow, the sign-off command and the project's own checks |
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the share of gated flops, the four-state reset check and the scan shift simulation |
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
