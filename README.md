@@ -75,7 +75,8 @@ Open:
   power, so the idle and quarter-rate ratios miss their limits. The trunk
   and the delay buffers that the tree builder adds upstream of the clock
   gates run in every cycle, and are `sg13g2_buf_16` cells. A trial tree with
-  only `sg13g2_buf_4` and `sg13g2_buf_8` saved 3% of the clock power at the
+  only `sg13g2_buf_4` and `sg13g2_buf_8` below the root, and three buffers
+  added after each flood SRAM's pin gate, saved 3% of the clock power at the
   tree stage and took the insertion delay to 2.806 ns, so it was not taken.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart, since the
