@@ -33,12 +33,13 @@ endef
 # synthesis
 synth: $(BUILD)/synth/$(DESIGN).v
 
-$(BUILD)/synth/inputs.sha: $(RTL_FILES) flow/synthesis.tcl $(SETUP) FORCE
+$(BUILD)/synth/inputs.sha: $(RTL_FILES) flow/synthesis.tcl scripts/canonical_names.py $(SETUP) FORCE
 	$(call stamp,ABC_DELAY_PS)
 
 $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 	RTL_FILES="$(RTL_FILES)" STAGE_DIR=$(@D) REPORT_DIR=$(@D) \
 	  $(YOSYS) -q -l $(@D)/synth.log -c flow/synthesis.tcl
+	$(PYTHON) scripts/canonical_names.py $(@D)/$(DESIGN)_yosys.v $@
 
 # floorplan, scan flops and power grid
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb

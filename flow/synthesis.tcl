@@ -81,4 +81,6 @@ foreach unit [concat [lsort -dictionary $units] top total] {
 close $report
 tee -q -o $report_dir/synth_stat.txt stat {*}$stat_libs
 
-write_verilog -noattr -noexpr -nohex -nodec $out/$design.v
+# the numbers of the generated names differ from run to run; make renumbers them
+# in a fixed order (scripts/canonical_names.py) into $design.v
+write_verilog -noattr -noexpr -nohex -nodec $out/${design}_yosys.v
