@@ -357,7 +357,8 @@ estimate_parasitics -placement
 
 # balance
 # each gate gets delay cells at its output until its latest register is within 0.1 ns
-# of the latest of all, so that balancing delay runs only while the gate is open;
+# of the latest of all, so that balancing delay runs only while the gate is open
+# (the SRAM wrappers' pin and control gates at their clock input, below);
 # free registers get theirs in front of them. The SRAM clocks and the registers that
 # capture the read data aim 0.15 ns earlier, which the reads into the multipliers
 # need and the SRAM read paths can spare
@@ -380,7 +381,21 @@ proc reads_sram {register} {
   return 0
 }
 
-# groups as {kind pin sinks lead}
+# the pin and control gates of each SRAM wrapper take the request of a unit up to
+# 1,750 um away at their enables; their balancing delay goes to the gate's clock
+# input, so that the gate's clock is as late as its registers' launch (design
+# review, finding 18), at the cost of always-on delay cells
+proc delay_above {gate} {
+  global macro
+  set name [get_full_name $gate]
+  set unit [lindex [split $name .] 0]
+  set memory [get_cells -quiet $unit.memory]
+  expr {[llength $memory] && [get_property $memory ref_name] eq $macro &&
+        [regexp {\.(pin|control)_gate\.gate$} $name]}
+}
+
+# groups as {kind pin sinks lead}: kind gate puts delay at the gate's output, input
+# at the gate's clock input, free in front of the registers
 proc balance_groups {} {
   global gates free macro sram_lead
   set groups {}
@@ -395,7 +410,11 @@ proc balance_groups {} {
         break
       }
     }
-    lappend groups [list gate $output $sinks $lead]
+    if {[delay_above $gate]} {
+      lappend groups [list input [get_pins [get_full_name $gate]/CLK] $sinks $lead]
+    } else {
+      lappend groups [list gate $output $sinks $lead]
+    }
   }
   set drivers {}
   foreach pin $free {
@@ -450,7 +469,18 @@ for {set pass 1} {$pass <= 8} {incr pass} {
   detailed_placement
   estimate_parasitics -placement
 }
-utl::report "Balanced the gated trees with $added delay cells below the gates."
+set above 0
+foreach gate $gates {
+  if {[delay_above $gate]} {
+    set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects [get_pins [get_full_name $gate]/CLK]] -filter "direction == output"]]
+    while {[string match clkdelay* [get_full_name $driver]]} {
+      incr above
+      set input [get_pins -of_objects $driver -filter "direction == input"]
+      set driver [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $input] -filter "direction == output"]]
+    }
+  }
+}
+utl::report "Balanced the gated trees with $added delay cells, [expr {$added - $above}] below the gates and $above at the clock inputs of the SRAM wrappers' pin and control gates."
 
 # early leaves
 # a wide bank's tree reaches its near registers well before its far ones, and the SRAM
