@@ -228,7 +228,10 @@ the routed and final layouts of one flow run at commit 21ad67c.
        0.7 ns) move to the gate's clock input, where they add 28 always-on
        cells, about 0.14 mW. The control gate's enable is formed as the
        request ORed with a term of registers alone, so that the request
-       passes one gate level.
+       passes one gate level. The first part is in the flow from commit
+       d5fa7c4 (run ``tree-2``: worst enable before repair -1.533 to
+       -1.163 ns, 22 cells, 0.10 mW); the second, an RTL change, is not
+       made.
      - Setup of every clock-gate enable at the slow corner in modes ``func``
        and ``shift`` on the final layout, in the sign-off timing.
    * - 19
@@ -243,7 +246,9 @@ the routed and final layouts of one flow run at commit 21ad67c.
      - The gates return to their hubs after ``clock_tree_synthesis``, and the
        nets from each gate to its tree are repaired, or the specification
        states where the builder leaves the gates and what the hub wire
-       costs.
+       costs. The return was tried in run ``tree-2``: every gate within
+       28 um of its hub, but the latest arrival rose to 2.901 ns, over the
+       2.7 ns limit, so the specification states where the gates stay.
      - A report in the tree stage of each gate's distance from its hub,
        which fails above a stated bound.
    * - 20

@@ -429,7 +429,11 @@ gates do not stay at their hubs: on the final layout of ``route-3``, 72 of the
 111 gates stand more than 50 um from their hub, 34 more than 200 um, and the
 farthest 652 um. The wire from the hubs to the gates (5,979 um of
 half-perimeter) is then always on, and part of the distance that the plan
-carries below the gates is carried above them.
+carries below the gates is carried above them. Moving the gates back to their
+hubs after the builder was tried (run ``tree-2``): it lowered the always-on
+power by about 0.1 mW but raised the latest arrival to 2.901 ns at the tree
+stage, over the limit, since each gate then drives the long wire to its tree
+from its own weak output. The gates stay where the builder puts them.
 
 The hub of a unit is at the centre of the registers behind its gates. The
 hub buffers drive at most eight gate clock pins each, grouped by position, and
@@ -452,6 +456,12 @@ that the near and far ends of a wide bank come together. The SRAM clock pins
 and the registers that capture the SRAM read data aim 0.15 ns earlier than
 the rest, because the table reads into the multipliers end in the engine's
 banks within the same cycle, and the SRAM read paths have that time to spare.
+The pin and control gates of each SRAM wrapper take their balancing delay at
+the gate's clock input instead: their enables carry a request from a unit up
+to 1,750 um away, and a gate clocked as late as the request's launching
+register leaves the enable the cycle (in run ``tree-2`` the worst enable
+before repair went from -1.533 to -1.163 ns, for 22 delay cells and about
+0.1 mW on the always-on tree).
 The three synchronizer flops, the only free-running registers, hang on the hub
 of their unit behind a chain of delay cells of their own.
 

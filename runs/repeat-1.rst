@@ -26,3 +26,18 @@ steps run one by one through RTLIL files gave equal results twice, so the
 cause was not found. Two clean runs at one commit therefore give different
 layouts. The earlier note that global placement at eight threads did not
 repeat most likely came from this.
+
+Synthesis, after commit 53cb778
+-------------------------------
+
+Seven more runs of ``flow/synthesis.tcl`` on the RTL of commit 29fbba0, in
+scratch folders, four of them with ``YOSYS_MAX_THREADS=1`` (two at a time and
+four at a time), wrote seven netlists that all differ from each other (two of
+the single-thread runs happened to agree). Renumbered by
+``scripts/canonical_names.py``, which gives each generated name ``UNIT.nK``
+its number in the order of first use after the declarations, the seven are
+equal byte for byte (sha256 0316810f...), so the netlists differed in the
+numbering alone, not in any cell or connection; Yosys's statistics of the
+renumbered netlist equal those of the one it wrote. The make stage now
+renumbers every synthesis, so that one commit gives one netlist. Whether the
+later stages then repeat the whole layout is not yet shown by two full runs.
