@@ -32,8 +32,8 @@ Synthesis, after commit 53cb778
 
 Seven more runs of ``flow/synthesis.tcl`` on the RTL of commit 29fbba0, in
 scratch folders, four of them with ``YOSYS_MAX_THREADS=1`` (two at a time and
-four at a time), wrote seven netlists that all differ from each other (two of
-the single-thread runs happened to agree). Renumbered by
+four at a time), wrote six different netlists (the two single-thread runs
+made side by side agreed, the other two did not). Renumbered by
 ``scripts/canonical_names.py``, which gives each generated name ``UNIT.nK``
 its number in the order of first use after the declarations, the seven are
 equal byte for byte (sha256 0316810f...), so the netlists differed in the
