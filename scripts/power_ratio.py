@@ -28,7 +28,9 @@ RUNS = ("workload", "quarter", "idle")
 CLOCK_TREE_ROW = "clock tree, top level"
 OTHER_ROW = "other top-level cells"
 CELL_CLASSES = {"flop", "sram", "gate", "always_on_buffer", "gated_buffer", "always_on_flop", "gated_flop",
-                "always_on_sram", "gated_sram"}
+                "always_on_sram", "gated_sram", "always_on_diode", "gated_diode"}
+# antenna diodes on clock nets load the net's driver, whose power holds their share
+DIODE_CLASSES = {"always_on_diode", "gated_diode"}
 INSTANCE_LINE = re.compile(r"^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$")
 
 
@@ -185,7 +187,7 @@ def cell_classes(path, powers):
         kind, _, name = line.partition(" ")
         if kind.endswith("_other"):
             raise Failure(f"the clock reaches {name}, which is no buffer, inverter, clock gate, flop or SRAM")
-        if kind not in classes or name not in powers:
+        if kind not in classes or (name not in powers and kind not in DIODE_CLASSES):
             raise Failure(f"unread line in {path}: {line}")
         classes[kind].append(name)
     if not classes["flop"] or not classes["gate"]:
@@ -374,6 +376,8 @@ def main():
           + "".join(f" {1e3 * results[name]['split']['flops']:9.3f}" for name in RUNS))
     print(f"{counts['always_on_flop']} of {counts['flop']} flops and {counts['always_on_sram']} of {counts['sram']} "
           f"SRAMs are clocked from always-on nets")
+    print(f"antenna diodes on clock nets: {counts['always_on_diode']} always-on, {counts['gated_diode']} gated "
+          f"(their load is in their driver's power)")
     print("OpenSTA reports the internal power of the flops, data pins included, with the sequential group, "
           "and that of the SRAM clock pins with the SRAMs")
     print()

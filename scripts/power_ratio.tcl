@@ -77,6 +77,9 @@ for {set index 0} {$index < [llength $queue]} {incr index} {
       puts $stream "${side}_flop $name"
     } elseif {$ref eq $macro} {
       puts $stream "${side}_sram $name"
+    } elseif {$ref eq "sg13g2_antennanp"} {
+      # a diode that antenna repair put on a clock net: a load, no switching cell
+      puts $stream "${side}_diode $name"
     } else {
       puts $stream "${side}_other $name"
     }
