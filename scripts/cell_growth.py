@@ -19,6 +19,7 @@ CLASSES = (
     ("clock tree", r"^(clk|delaybuf)"),
     ("hold buffers", r"^hold"),
     ("port buffers", r"^(input|output)\d"),
+    ("scan-out gates", r"^scan_chain\d+_gate$"),
     ("repair buffers", r"^(fanout|wire|rebuffer|split|load_slew|max_cap|max_length)\d"),
     ("antenna diodes", r"^ANTENNA"),
     ("fill and taps", r"^(FILLER|TAP|PHY|DECAP)"),
