@@ -3,8 +3,11 @@ Integration notes
 
 The crystal processor is delivered as one hard macro with its GDS, LEF, gate
 netlists with and without supply pins, SPEF and Liberty timing views at the
-slow, typical and fast corners, and the constraints by mode. This note gives what the chip needs to place, supply, clock and test
-it. Ports and protocols are in the interface manual.
+slow, typical and fast corners, and the constraints by mode. This note gives
+what the chip needs to place, supply, clock and test it. Ports and protocols
+are in the interface manual. Figures of the layout are from run ``route-7``,
+the clean build of release 1.0 at commit d5fa7c4, unless a figure names
+another run.
 
 Outline and pins
 ----------------
@@ -17,7 +20,7 @@ Metal3 and within the height of the logic band. ``clk``, ``rst_n``,
 middle of the south edge, with ``clk`` at its centre. Positions are the pin
 centres, from the die's lower left corner.
 
-.. list-table:: Signal pins of ``route-5`` (written by ``scripts/pin_table.tcl`` from its final database; ``route-3`` has the same)
+.. list-table:: Signal pins of ``route-7`` (written by ``scripts/pin_table.tcl`` from its final database)
    :header-rows: 1
 
    * - Pins
@@ -34,32 +37,32 @@ centres, from the die's lower left corner.
      - input
      - west
      - Metal3
-     - 496.86 to 1147.86
+     - 509.46 to 1147.86
    * - ``in_ready``
      - output
      - west
      - Metal3
-     - 684.18
+     - 688.38
    * - ``in_valid``
      - input
      - west
      - Metal3
-     - 685.02
+     - 689.22
    * - ``out_data[63:0]``
      - output
      - east
      - Metal3
-     - 816.90 to 1083.18
+     - 825.30 to 1083.18
    * - ``out_ready``
      - input
      - east
      - Metal3
-     - 828.66
+     - 826.98
    * - ``out_valid``
      - output
      - east
      - Metal3
-     - 821.10
+     - 816.06
    * - ``rst_n``
      - input
      - south
@@ -101,8 +104,8 @@ for narrow lines, TM2.b).
 
 The macro's static IR-drop budget is 3% of the supply on each rail, counted
 from the crossings of the chip's TopMetal2 straps with its TopMetal1 pins.
-In ``route-5`` the sign-off's static analysis, fed with ideal supplies over
-all 33 VDD and 30 VSS pin shapes, gave a drop of 0.040% (0.48 mV) on the worse
+In ``route-7`` the sign-off's static analysis, fed with ideal supplies over
+all 33 VDD and 30 VSS pin shapes, gave a drop of 0.038% (0.46 mV) on the worse
 rail. The chip's own grid must keep its drop to those crossings within the
 rest of the chip's budget.
 
@@ -124,7 +127,7 @@ late arrivals at the macro's register and SRAM clock pins from the ``clk``
 pin, on the final layout with each corner's SPEF. Modes func and shift give
 the same arrivals, since the test pins gate nothing in the clock tree.
 
-.. list-table:: Clock arrivals at the register and SRAM clock pins of ``route-5``
+.. list-table:: Clock arrivals at the register and SRAM clock pins of ``route-7``
    :header-rows: 1
 
    * - Corner
@@ -132,17 +135,17 @@ the same arrivals, since the test pins gate nothing in the clock tree.
      - Latest (ns)
      - Skew (ns)
    * - slow (1.08 V, 125 C)
-     - 1.912
-     - 2.424
-     - 0.511
+     - 1.932
+     - 2.406
+     - 0.474
    * - typical (1.2 V, 25 C)
-     - 1.213
-     - 1.592
-     - 0.379
+     - 1.268
+     - 1.583
+     - 0.315
    * - fast (1.32 V, -40 C)
-     - 0.813
-     - 1.114
-     - 0.300
+     - 0.877
+     - 1.103
+     - 0.226
 
 The figures come from ``make clock_check`` on the final database with the
 ECO's SPEF of each corner. The SRAM clock pins are aimed 0.15 ns ahead of the
@@ -168,7 +171,7 @@ the Liberty views count from the ``clk`` pin.
 Power
 -----
 
-Standard-cell power of ``route-5`` at the typical corner, from ``make power``
+Standard-cell power of ``route-7`` at the typical corner, from ``make power``
 on its final netlist and SPEF, with the activity of the bench's full-load
 (``workload``), quarter-rate and idle windows. The groups are OpenSTA's:
 clock holds the clock buffers and gates, sequential the flops (their clock
@@ -176,7 +179,7 @@ pins included) and combinational the rest. Each group includes its leakage,
 which comes to 0.018 mW in all at the typical corner. The SRAMs stand beside,
 from the kit's model, and are left out of the ratios.
 
-.. list-table:: Power of ``route-5`` (mW, typical corner)
+.. list-table:: Power of ``route-7`` at commit d5fa7c4 (mW, typical corner)
    :header-rows: 1
 
    * - Window
@@ -187,30 +190,32 @@ from the kit's model, and are left out of the ratios.
      - SRAMs
      - Ratio to full load (limit)
    * - Full load
-     - 31.61
-     - 14.04
-     - 10.81
-     - 6.76
+     - 31.90
+     - 14.36
+     - 10.80
+     - 6.74
      - 27.90
      - 
    * - Quarter rate
-     - 10.57
-     - 4.56
+     - 10.77
+     - 4.69
      - 3.46
-     - 2.55
+     - 2.62
      - 1.83
-     - 33.4% (40%)
+     - 33.7% (40%)
    * - Idle
-     - 1.47
-     - 1.43
+     - 1.54
+     - 1.50
      - 0.04
      - 0.01
      - 0.01
-     - 4.7% (15%)
+     - 4.8% (15%)
 
 At the slow corner (125 C) the standard cells leak 0.066 mW and the SRAMs
-0.010 mW. In the idle window 1.19 mW of the clock power is the always-on tree
-(30 buffers and four delay cells) and 0.24 mW the 111 gates' clock pins.
+0.010 mW. In the idle window 1.26 mW of the clock power is the always-on tree
+(30 buffers, the synchronizer's four delay cells and 21 delay cells in front of
+the SRAM wrappers' pin and control gates) and 0.24 mW the 111 gates' clock
+pins.
 
 Antenna data of the pins
 ------------------------
@@ -218,7 +223,7 @@ Antenna data of the pins
 ``write_abstract_lef`` writes no antenna data, so ``make views`` adds to
 every signal pin the gate area of the cell inputs and the diffusion area of
 the drivers on its net, from the kit's cell LEF (see the hand-off views
-below). In ``route-5`` the input pins carry 0.109 to 0.315 um2 of gate area
+below). In ``route-7`` the input pins carry 0.109 to 0.315 um2 of gate area
 (the input of their port buffer, and of a hold buffer on some), ``clk``
 1.451 um2 (the root buffer of the clock tree), and every output 0.707 um2 of
 diffusion area (its port buffer). The chip's router must keep the
@@ -239,7 +244,7 @@ Scan
 
 In scan test ``test_mode`` and ``scan_en`` are held high and the eight chains
 between ``scan_in[i]`` and ``scan_out[i]`` are shifted at 25 MHz.
-In ``route-5`` the chains hold 852 or 853 flops each, 6,820 in all, in
+In ``route-7`` the chains hold 852 or 853 flops each, 6,820 in all, in
 placement order; the three synchronizer flops are on no chain.
 With ``test_mode`` high the SRAMs are never enabled and ``rst_n`` drives the
 reset directly. In functional mode both pins must be held low. A reset must be
@@ -430,10 +435,10 @@ Checks
        the pin layers hold shapes, and TopVia2 and TopMetal2 hold none in any
        datatype.
 
-On the final database of ``eco-3``, ``make views THREADS=3`` at a8b9a0b
-passed every check in 9 min 42 s. Its figures:
+On the final database of ``route-7``, ``make views`` at d5fa7c4 (inside
+``make signoff THREADS=8``) passed every check. Its figures:
 
-.. list-table:: Views of ``eco-3``
+.. list-table:: Views of ``route-7``
    :header-rows: 1
 
    * - Item
@@ -441,13 +446,13 @@ passed every check in 9 min 42 s. Its figures:
      - Typical
      - Fast
    * - Wire capacitance in the SPEF (pF)
-     - 659.0
-     - 588.4
-     - 517.8
-   * - ``clk`` pin capacitance in the model (pF)
-     - 0.1418
-     - 0.1328
-     - 0.1244
+     - 646.9
+     - 577.6
+     - 508.3
+   * - ``clk`` pin capacitance in the block (pF), and the model's difference (fF)
+     - 0.0212, +0.04
+     - 0.0220, +0.03
+     - 0.0231, -0.02
    * - Largest model error, setup and hold (ps)
      - 0.1
      - 0.1
@@ -457,9 +462,12 @@ passed every check in 9 min 42 s. Its figures:
      - 0.8
      - 0.8
    * - Earliest clock to output before the model's arc, at most (ps)
-     - 62.0
-     - 51.0
-     - 40.9
+     - 58.1
+     - 44.0
+     - 35.6
 
-The gate netlist of ``eco-3`` has 55,195 cells; the 82,482 fill cells are
-left out of it and kept in the power netlist.
+The model repeats the latest clock to output as the earliest, so a hold check
+at the chip on the model is optimistic by up to the last row's figure. The
+gate netlist of ``route-7`` has 55,858 cells with 344 ports; the fill and tap
+cells are left out of it and kept in the power netlist (138,984 cells, 346
+ports with the two supplies).

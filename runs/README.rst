@@ -179,10 +179,40 @@ are estimated from the placement.
      - 0
      - 0
      - 1,000,451
+   * - ``route-6``
+     - 2026-12-26
+     - 29fbba0
+     - clean checkout to GDS, two ECO rounds, sign-off
+     - 0.088
+     - 0
+     - 0.013
+     - 0
+     - 0
+     - 999,076
+   * - ``tree-2``
+     - 2026-12-26
+     - 29fbba0, trials at d5fa7c4
+     - tree stage, two trials on ``route-6``'s placement
+     - -0.117 (trial 1, after repair)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - ``route-7``
+     - 2026-12-26
+     - d5fa7c4
+     - clean checkout to GDS, two ECO rounds, sign-off
+     - 0.149
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 997,869
 
 The cell area counts every standard cell, fill aside. The figures of
-``route-1``, ``route-2``, ``route-3``, ``eco-2`` and ``eco-3`` are the
-sign-off command's, with extracted parasitics; the overflow of the ECO runs is
+``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
+and ``eco-3`` are the sign-off command's, with extracted parasitics; the overflow of the ECO runs is
 that of ``route-2``, whose routed database they repaired. ``eco-1`` records
 trials of the ECO stage outside make, ``tree-1`` trials of the tree stage (its
 figures after the tree's repair, on placement estimates), ``antenna-1`` a
@@ -194,7 +224,11 @@ command's, run on that layout at a later commit. The DRC count of ``route-1``
 is the router's, since the deck did not finish; the later ones are the
 deck's. The figures of ``review-1`` are after the trial clock tree and its
 repair, with a propagated clock and wires estimated from the placement; its
-overflow is that of the global route that followed. The layout picture
-``place-2.png`` shows the placement of ``place-2``, and ``layout.png`` the
-final database of ``route-5``. ``signoff.csv`` holds the sign-off command's
-main figures of ``route-5``, written by its ``--record`` option.
+overflow is that of the global route that followed. ``route-6`` and ``route-7`` are
+clean runs of ``make signoff`` from an empty build folder; the sign-off
+command of ``route-7`` ran again alone on its database at the same commit,
+after refusing ``--record`` beside ``--release``. ``tree-2`` records two
+trials of the tree stage. The layout picture ``place-2.png`` shows the
+placement of ``place-2``, and ``layout.png`` the final database of
+``route-7``. ``signoff.csv`` holds the sign-off command's main figures of
+``route-7``, written by its ``--record`` option.

@@ -14,44 +14,43 @@ scan, ties, buffering, the clock tree and repair).
 
 ## Targets and results
 
-The RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302
+Release 1.0 is the layout of commit d5fa7c4. Run `route-7` built it by `make
+signoff THREADS=8` in a clean checkout at that commit with an empty build
+folder, and the sign-off command, run again alone on that database at the
+same commit with `--record`, gave SIGNOFF PASS; every check of the project
+passed. The figures below are that run's (records in `runs/route-7.rst`). The
+RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302
 um2); the control flops of every unit moved behind clock gates at 386c326, for
-the idle power. Figures are from `route-5` unless another run is named: its
-layout was built at commit b50e768 from the tree stage on, on the placed
-database of `route-4` (a clean checkout at 13521e7 whose earlier stages have
-the same inputs), and the sign-off command and the project's checks ran on it
-at commit 0ca36a4. The sign-off command gave SIGNOFF PASS on it, and every
-check of the project passed. It is not yet the result of one clean `make
-signoff` at one commit: `route-3`, the last such run (at 21ad67c), missed
-setup by 0.024 ns and the clock-pin slew at six registers, which the flow
-changes of c9a1a63 answer.
+the idle power. Since commit 53cb778 the flow repeats: a second clean run
+(`route-8`, at 7547c97, whose flow inputs equal d5fa7c4's) wrote the same
+netlist and placement, byte for byte.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner | 7.14 ns | worst setup +0.107 ns (func, slow); met in both modes at every corner | `route-5` |
-| Hold, every corner and mode | 0 | worst +0.044 ns (func, fast) | `route-5` |
+| Core clock, slow corner | 7.14 ns | worst setup +0.149 ns (func, slow); met in both modes at every corner | `route-7` |
+| Hold, every corner and mode | 0 | worst +0.024 ns (func, fast) | `route-7` |
 | Sustained single-crystal events | at most 32 cycles each | 32 | bench `workload` |
 | Sustained two-crystal events | at most 64 cycles each | 64 | bench `double` |
 | Latency, single-crystal event | at most 48 cycles | 47 | bench `latency` |
 | Latency, two-crystal event | at most 81 cycles | 79 | bench `latency` |
-| Coverage of lines and branches | at least 90% | 100%, 99.0% | `route-5` |
-| Mutants caught | 85% overall, 70% in control | 100%, 95% | `route-5` |
-| Flops behind clock gates | at least 90% (at most 2% free) | 99.96% (three synchronizer flops free) | `make gating`, `route-5` netlist |
-| Idle power over full load | at most 15% | 4.7% (1.47 of 31.61 mW) | `make power`, `route-5` netlist and SPEF |
-| Quarter-rate power over full load | at most 40% | 33.4% (10.57 of 31.61 mW) | as above |
-| Clock insertion delay, slow corner | at most 2.7 ns | 2.424 ns | `make clock_check`, `route-5` |
-| Clock skew, slow corner | at most 0.6 ns | 0.511 ns | as above |
-| Clock-pin slew, typical corner | at most 150 ps | 88.0 ps | `route-5` |
-| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 852 to 853 flops, clean, tables unchanged | `make scan_shift`, `route-5` netlist |
+| Coverage of lines and branches | at least 90% | 100%, 99.0% | `route-7` |
+| Mutants caught | 85% overall, 70% in control | 100%, 95% | `route-7` |
+| Flops behind clock gates | at least 90% (at most 2% free) | 99.96% (three synchronizer flops free) | `make gating`, `route-7` netlist |
+| Idle power over full load | at most 15% | 4.8% (1.54 of 31.90 mW) | `make power`, `route-7` netlist and SPEF |
+| Quarter-rate power over full load | at most 40% | 33.7% (10.77 of 31.90 mW) | as above |
+| Clock insertion delay, slow corner | at most 2.7 ns | 2.406 ns | `make clock_check`, `route-7` |
+| Clock skew, slow corner | at most 0.6 ns | 0.474 ns (sign-off: 0.450 ns) | as above |
+| Clock-pin slew, typical corner | at most 150 ps | 68.1 ps (sign-off); 101.5 ps the largest at any clock pin, SRAMs included (`make clock_check`) | `route-7` |
+| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 852 to 853 flops, clean, tables unchanged | `make scan_shift`, `route-7` netlist |
 | Starting utilization at the outline | 53% | 53.0% | frozen netlist |
-| Utilization after routing | at most 70% | 67.75% | `make layout_check`, `route-5` |
+| Utilization after routing | at most 70% | 67.61% | `make layout_check`, `route-7` |
 | Width to height | 1.2:1 | 1.2000 | frozen outline |
-| Global route overflow | none | 0 | `route-5` |
-| Static IR drop per rail | at most 3% | 0.040% | `route-5` |
-| DRC, router violations, LVS | clean | 0 markers over every deck, 0, LVS 10 of 10 | `route-5` |
-| Antennas | clean | clean (88 diodes added in the last ECO round) | `route-5` |
-| Slew, capacitance, fanout, port buffers | within limits | met; largest SRAM output load 24.9 fF of 64 | `route-5` |
-| TopMetal2 | none | none | `make layout_check`, `route-5` |
+| Global route overflow | none | 0 | `route-7` |
+| Static IR drop per rail | at most 3% | 0.038% | `route-7` |
+| DRC, router violations, LVS | clean | 0 markers over every deck, 0, LVS 10 of 10 | `route-7` |
+| Antennas | clean | clean (51 diodes added in the last ECO round) | `route-7` |
+| Slew, capacitance, fanout, port buffers | within limits | met; largest SRAM output load 24.6 fF of 64 | `route-7` |
+| TopMetal2 | none | none | `make layout_check`, `route-7` |
 
 ## Status
 
@@ -61,34 +60,33 @@ bench, whose runs pass with coverage (in CI) and mutants, and whose full-load
 and quarter-rate windows carry the same event mix, the quarter run at a
 quarter of the full-load event rate; constraints by mode; the flow from RTL to
 GDS with scan, a clock tree with one hub per unit and its balancing delay
-below the gates, read registers at their SRAM pins, repair at global route,
-routing, fill and two ECO rounds with antenna repair, run by `make signoff`;
-in `route-5` every group of the sign-off command (SIGNOFF PASS, with an empty pending list); the project's checks of power, insertion delay and
-skew, gated flops, four-state reset, scan shift, utilization and TopMetal2;
-the hand-off views (GDS, LEF with antenna areas, netlists with and without
-supply pins, SPEF and Liberty at the slow, typical and fast corners, SDC for
-both modes), each checked by `make views`, which passed on the final
-databases of `route-3` and `route-5`.
+below the gates (above the SRAM wrappers' request gates), read registers at
+their SRAM pins, repair at global route, routing, fill and two ECO rounds with
+antenna repair, run by `make signoff`, which repeats from synthesis on; one
+clean `make signoff` that gave SIGNOFF PASS and passed every project check
+(`route-7`; `route-6` at 29fbba0 also gave SIGNOFF PASS, with the power
+script failing on an antenna diode on a clock net until 55442b8); the
+project's checks of power, insertion delay and skew, gated flops, four-state
+reset, scan shift, utilization and TopMetal2; the hand-off views (GDS, LEF
+with antenna areas, netlists with and without supply pins, SPEF and Liberty
+at the slow, typical and fast corners, SDC for both modes), each checked by
+`make views`, which passed on the final database of `route-7`. The pending
+list is empty.
 
 Open:
 
-- One clean `make signoff` from an empty build folder at one commit has not
-  yet given SIGNOFF PASS: `route-3` (21ad67c) missed setup by 0.024 ns and
-  the clock-pin slew; `route-5`, built with the fixes, reused the placement
-  of `route-4`. The release run of version 1.0 waits for that clean run.
-- The enables of the SRAM wrappers' control gates are the tightest paths:
-  the gate's clock leads the launching register by about 0.9 ns, because the
-  gated tree and its balancing delay sit below the gate, and the request
-  comes from up to 1,750 um away. The design review proposes moving the
-  balancing delay of the SRAM control and pin gates above the gates (about
-  0.14 mW always on); it is not made.
+- The release sign-off (`signoff run signoff/crystal_processor.toml
+  --release`, which compares the figures with `runs/signoff.csv`) has not yet
+  run: `route-8` rebuilds the layout at a later commit for it.
 - The tree builder moves each clock gate to the root of its own tree, so the
-  gates do not stay at their hubs (72 of 111 more than 50 um away in
-  `route-3`); the specification says so, and no check bounds it. The skew,
-  0.511 ns, is within its limit but above the 0.5 ns aimed at.
-- Synthesis does not repeat: three runs on the same RTL gave netlists that
-  differ in net numbering, so two clean runs at one commit give different
-  layouts (`runs/repeat-1.rst`). Global placement repeats byte for byte.
+  gates do not stay at their hubs; moving them back raised the insertion delay
+  over its limit (`runs/tree-2.rst`), and no check bounds where they stand.
+- The ECO's own extraction reads setup about 0.17 ns worse and hold about
+  0.015 ns worse than the sign-off's (`route-6`, `route-7`), so the ECO
+  repairs against a stricter figure than the one judged.
+- The control gate of each SRAM wrapper forms its enable with one OR level
+  more than the pin gate fed by the same request; the design review proposes
+  an RTL change, which is not made.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart.
 - The bench never applies a reset with `in_valid` low and `in_ready` high, so
@@ -100,8 +98,10 @@ Open:
 - The input stage draws 0.73 mW in the quarter-rate run, against 0.08 mW at
   full load, because the testbench drives random data on `in_data` between
   events.
-- The earliest clock-to-output of the netlist lies up to 62 ps before the
-  Liberty model's arc (`eco-3`); the view check reports it without failing.
+- The Liberty views repeat the latest clock-to-output as the earliest; the
+  block's earliest lies up to 36 ps before it at the fast corner and 58 ps at
+  the slow one (`route-7`, `out_valid`), so a chip's hold check on the model
+  is that much optimistic; the view check reports it without failing.
 
 ## Using the repository
 
@@ -126,7 +126,16 @@ repository needs and does not contain. It is configured in
 `signoff/crystal_processor.limits.toml`. Items that are not yet met stand in
 `signoff/pending`, each with its figure and reason; the project's own checks
 stand there under keys without a colon. `runs/signoff.csv` holds the
-command's main figures, written by `make signoff SIGNOFF_ARGS=--record`.
+command's main figures, written by `make signoff SIGNOFF_ARGS=--record`. A
+release is judged by `make signoff SIGNOFF_ARGS=--release`, which also
+requires the main figures within 2% of that file; the command refuses
+`--record` and `--release` together.
+
+`make signoff` (about two hours at eight threads, most of it routing, the ECO
+rounds and the sign-off's DRC) needs nothing but a clean checkout: the stages
+rerun when the content of their inputs changes, and since commit 53cb778
+synthesis renumbers its generated names in a fixed order, so that the same
+commit gives the same netlist and placement (`runs/repeat-1.rst`, `route-8`).
 
 Tools used as installed: Yosys with its built-in SystemVerilog front end,
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest,
