@@ -173,3 +173,19 @@ Repeatability
 ``route-8``, a clean ``make finish`` at commit 7547c97 (whose flow inputs
 equal d5fa7c4's), wrote the same synthesized netlist, floorplan, global and
 detailed placement databases as this run, byte for byte.
+
+Release sign-off
+----------------
+
+``signoff run signoff/crystal_processor.toml --release`` on this run's
+database, in the same checkout moved to commit f305701 (which adds this
+record and ``runs/signoff.csv`` and changes no input of a layout stage), in
+13 minutes::
+
+    PASS  drc          3 of 3 items passed, 779 s
+            note: the kit's extra rules were not run: this is a release of over 10,000 cells
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF PASS crystal_processor: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+A release leaves out the kit's extra DRC rules for a block of this size; the
+``--record`` run above ran them, with no marker.

@@ -18,7 +18,10 @@ Release 1.0 is the layout of commit d5fa7c4. Run `route-7` built it by `make
 signoff THREADS=8` in a clean checkout at that commit with an empty build
 folder, and the sign-off command, run again alone on that database at the
 same commit with `--record`, gave SIGNOFF PASS; every check of the project
-passed. The figures below are that run's (records in `runs/route-7.rst`). The
+passed. The release sign-off, `signoff run signoff/crystal_processor.toml
+--release` on that database at commit f305701 (which adds the run's record
+and changes no input of a layout stage), gave SIGNOFF PASS with all 19 main
+figures within 2% of `runs/signoff.csv`. The figures below are that run's (records in `runs/route-7.rst`). The
 RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302
 um2); the control flops of every unit moved behind clock gates at 386c326, for
 the idle power. Since commit 53cb778 the flow repeats: a second clean run
@@ -75,9 +78,6 @@ list is empty.
 
 Open:
 
-- The release sign-off (`signoff run signoff/crystal_processor.toml
-  --release`, which compares the figures with `runs/signoff.csv`) has not yet
-  run: `route-8` rebuilds the layout at a later commit for it.
 - The tree builder moves each clock gate to the root of its own tree, so the
   gates do not stay at their hubs; moving them back raised the insertion delay
   over its limit (`runs/tree-2.rst`), and no check bounds where they stand.
