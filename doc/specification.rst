@@ -475,30 +475,33 @@ of their unit behind a chain of delay cells of their own.
    * - Root, at the clock pin
      - 1 ``sg13g2_buf_16``
      - the trunk up the middle gap
-     - 754
+     - 766
    * - Trunk
      - 1 ``sg13g2_buf_16``, at the centre of the core
      - the four branches
-     - 1,479
+     - 1,485
    * - Branches
      - 4 ``sg13g2_buf_16``
      - the hub buffers, at most six each
-     - 4,096
+     - 4,271
    * - Hubs
-     - 24 (10 ``sg13g2_buf_16``, 5 ``sg13g2_buf_8``, 9 ``sg13g2_buf_4``)
-     - 111 gates at 21 hubs, and a chain of four delay cells to the
-       synchronizer
-     - 5,979
+     - 24 (10 ``sg13g2_buf_16``, 4 ``sg13g2_buf_8``, 10 ``sg13g2_buf_4``)
+     - 111 gates at 21 hubs, 16 of them through 21 delay cells, and a chain
+       of four delay cells to the synchronizer
+     - 5,829
 
 The wire is the half-perimeter of the nets that each level drives. These
-figures, and those below, are the tree stage's at commit 21ad67c (run
-``route-3``). The 30 buffers and four delay cells that switch in every cycle
-take an estimated 1.08 mW at the typical corner, and the 111 gate clock pins
-about 0.25 mW more. Against a full load of about 31 mW of standard-cell power
-this leaves the always-on clock at about 4% of it, inside the idle limit of
-15%. Below the gates the builder placed 1,982 buffers, including 72 that split
-loads over the fanout limit and 77 for far registers; the balancing added 230
-delay cells below the gates and 376 at early leaves (50
-``sg13g2_dlygate4sd3_1``, 66 ``sg13g2_dlygate4sd1_1`` and 490
-``sg13g2_buf_2`` in all, the synchronizer's four included). The late arrivals
-at the slow corner span 2.188 to 2.498 ns (skew 0.310 ns) at the tree stage.
+figures, and those below, are the tree stage's in run ``route-7`` (commit
+d5fa7c4, release 1.0). The 30 buffers and 25 delay cells that switch in every
+cycle take an estimated 1.17 mW at the typical corner, and the 111 gate clock
+pins about 0.24 mW more. Against a full load of about 32 mW of standard-cell
+power this leaves the always-on clock at about 4.5% of it, inside the idle
+limit of 15%. Below the gates the builder placed 1,959 buffers, including 78
+that split loads over the fanout limit and 88 for far registers; the balancing
+added 172 delay cells below the gates, 21 at the clock inputs of the SRAM
+wrappers' pin and control gates and 467 at early leaves (51
+``sg13g2_dlygate4sd3_1``, 41 ``sg13g2_dlygate4sd1_1``, 480 ``sg13g2_buf_2``,
+72 ``sg13g2_buf_4`` and 16 ``sg13g2_buf_8`` in all, the synchronizer's four
+included). The late arrivals at the slow corner span 2.136 to 2.444 ns (skew
+0.307 ns) at the tree stage, and 1.932 to 2.406 ns (skew 0.474 ns) on the
+final layout with its SPEF.
