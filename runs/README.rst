@@ -209,6 +209,16 @@ are estimated from the placement.
      - 0
      - 0
      - 997,869
+   * - ``route-8``
+     - 2026-12-26
+     - 7547c97, sign-off at e62ce63
+     - clean checkout to GDS; ``make signoff`` with ``--release``
+     - 0.149
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 997,869
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -227,7 +237,9 @@ repair, with a propagated clock and wires estimated from the placement; its
 overflow is that of the global route that followed. ``route-6`` and ``route-7`` are
 clean runs of ``make signoff`` from an empty build folder; the sign-off
 command of ``route-7`` ran again alone on its database at the same commit,
-after refusing ``--record`` beside ``--release``. ``tree-2`` records two
+after refusing ``--record`` beside ``--release``. ``route-8`` built the
+layout again from a clean checkout, equal to ``route-7``'s byte for byte, and
+ran the release sign-off on it. ``tree-2`` records two
 trials of the tree stage. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, and ``layout.png`` the final database of
 ``route-7``. ``signoff.csv`` holds the sign-off command's main figures of

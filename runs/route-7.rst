@@ -14,8 +14,7 @@ The sign-off command refused the pair of options at once::
     SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own
 
 so the command ran again, alone, in the same checkout at the same commit on
-the same database, with ``--record`` (34 minutes); no stage ran again. The
-release run is ``route-8``.
+the same database, with ``--record`` (34 minutes); no stage ran again.
 
 Result
 ------
@@ -171,8 +170,9 @@ Repeatability
 -------------
 
 ``route-8``, a clean ``make finish`` at commit 7547c97 (whose flow inputs
-equal d5fa7c4's), wrote the same synthesized netlist, floorplan, global and
-detailed placement databases as this run, byte for byte.
+equal d5fa7c4's), wrote every netlist and database of this run again, byte
+for byte, from synthesis to the final layout (the GDS and SPEF files differ
+only in their time stamps).
 
 Release sign-off
 ----------------

@@ -21,12 +21,16 @@ same commit with `--record`, gave SIGNOFF PASS; every check of the project
 passed. The release sign-off, `signoff run signoff/crystal_processor.toml
 --release` on that database at commit f305701 (which adds the run's record
 and changes no input of a layout stage), gave SIGNOFF PASS with all 19 main
-figures within 2% of `runs/signoff.csv`. The figures below are that run's (records in `runs/route-7.rst`). The
+figures within 2% of `runs/signoff.csv`. Run `route-8` built the layout again
+from a clean checkout at 7547c97, equal to `route-7`'s byte for byte, and
+`make signoff SIGNOFF_ARGS=--release` on it at e62ce63 gave SIGNOFF PASS with
+every project check passing (`runs/route-8.rst`). The figures below are
+`route-7`'s (records in `runs/route-7.rst`). The
 RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302
 um2); the control flops of every unit moved behind clock gates at 386c326, for
-the idle power. Since commit 53cb778 the flow repeats: a second clean run
+the idle power. Since commit 53cb778 the flow repeats: the second clean run
 (`route-8`, at 7547c97, whose flow inputs equal d5fa7c4's) wrote the same
-netlist and placement, byte for byte.
+netlists and databases, byte for byte, from synthesis to the final layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -135,7 +139,7 @@ requires the main figures within 2% of that file; the command refuses
 rounds and the sign-off's DRC) needs nothing but a clean checkout: the stages
 rerun when the content of their inputs changes, and since commit 53cb778
 synthesis renumbers its generated names in a fixed order, so that the same
-commit gives the same netlist and placement (`runs/repeat-1.rst`, `route-8`).
+commit gives the same layout (`runs/repeat-1.rst`, `runs/route-8.rst`).
 
 Tools used as installed: Yosys with its built-in SystemVerilog front end,
 OpenROAD, Verilator 5, Icarus Verilog, KLayout and Python 3.11 with pytest,
