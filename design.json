@@ -36,6 +36,7 @@
       "+test=flood",
       "+test=backpressure",
       "+test=reset",
+      "+test=ready_reset",
       "+test=directed"
     ]
   },

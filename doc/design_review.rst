@@ -162,6 +162,10 @@ Findings on the specification
      - ``reset``: resets at random phases during table and flood writes, with
        written and sentinel words (word 0 among them) read back after
        release.
+
+       ``ready_reset``: minimum resets with ``in_valid`` low and ``in_ready``
+       high after random traffic, the ports closed from A + 2 and a packet
+       taken at R + 4.
    * - 15
      - A two-crystal event of sum 4500 split 2400 and 2100, each with a 40%
        peak. Normalized by the whole event's shift of 5, the larger

@@ -3,7 +3,7 @@
 SIGNOFF_OUT ?= build/signoff
 CONFIG := signoff/$(DESIGN).toml
 
-.PHONY: cases model-test cases-check bench verify picture signoff
+.PHONY: cases model-test cases-check bench verify picture signoff reset_mutants
 
 cases:
 	$(PYTHON) model/make_cases.py
@@ -45,3 +45,10 @@ signoff: finish
 	$(MAKE) views || status=1; \
 	$(MAKE) cell_growth || status=1; \
 	exit $$status
+
+# the input stage's control-gate enable without its reset terms, built with
+# Verilator and run on the reset runs; every mutant must fail a run
+RESET_MUTANT_RUNS ?= ready_reset reset
+reset_mutants:
+	$(PYTHON) scripts/reset_mutants.py --design $(DESIGN_JSON) --work build/reset_mutants --threads $(THREADS) \
+	  --runs $(RESET_MUTANT_RUNS)

@@ -664,6 +664,48 @@ def reset(light):
     return run
 
 
+def ready_reset(light):
+    run = Run("ready_reset", 111, light)
+    rng = run.rng
+    blocks = [1, 2]
+    scratch = [(ram, table_address(3, 0, pair)) for pair in range(8) for ram in range(4)]
+
+    # set-up, taken as complete before the first cut
+    for block in blocks:
+        run.setup_registers(block, scatter=260 + 40 * block, doi=0x70)
+        run.load_tables(block)
+        run.clear_flood(block)
+    for ram, address in scratch:
+        run.write_table(ram, address, rng.getrandbits(64))
+    run.clear_flood(3)
+    run.settle()
+
+    # settled words need no read-back after the first cut
+    run.written = []
+
+    for segment in range(8):
+        if segment:
+            run.reset()
+            for key in run.previous_written:
+                run.read_word(key)
+            for key in [table_key(1, table_address(3, 0, 7)), table_key(3, table_address(2, 1, 5)),
+                        flood_key(3, 100 + segment)]:
+                run.read_word(key)
+            for block in blocks:
+                run.setup_registers(block, scatter=260 + 40 * block, doi=0x70)
+                run.clear_flood(block)
+
+        run.mixed(blocks, 10, config_rate=0.1)
+        ram, address = scratch[segment]
+        run.write_table(ram, address, rng.getrandbits(64))
+        run.mixed(blocks, 8, config_rate=0.1)
+        run.write_flood(3, 2 * segment, rng.getrandbits(64))
+        run.write_flood(3, 2 * segment + 1, rng.getrandbits(64))
+        run.mixed(blocks, 12, config_rate=0.1)
+        run.final_reads(blocks, extra=1)
+    return run
+
+
 def directed(light):
     run = Run("directed", 110, light)
     block = 0
@@ -731,7 +773,7 @@ def directed(light):
     return run
 
 
-RUNS = [workload, idle, quarter, latency, double, config, flood, backpressure, reset, directed]
+RUNS = [workload, idle, quarter, latency, double, config, flood, backpressure, reset, ready_reset, directed]
 
 
 def main():

@@ -73,7 +73,7 @@ module crystal_processor_tb;
 
   string test_name;
   real period_ns;
-  bit is_workload, is_idle, is_quarter, is_latency, is_double, is_backpressure, is_reset;
+  bit is_workload, is_idle, is_quarter, is_latency, is_double, is_backpressure, is_reset, is_ready_reset;
   bit scrambles_idle_data;
 
   int edge_count;
@@ -116,6 +116,13 @@ module crystal_processor_tb;
   bit cut_armed;
   bit hold_output;
   bit cut_record_seen, cut_writes_seen, minimum_reset_seen, long_reset_seen;
+
+  // ready_reset run
+  int first_record_beat;
+  int ready_samples;
+  int reopen_edge;
+  int reopen_count;
+  bit busy_reset_seen;
 
   // idle run
   int idle_packet;
@@ -290,6 +297,8 @@ module crystal_processor_tb;
     if (is_quarter && packet_type(next_packet) == 4'd1 && last_event_accept >= 0 &&
         edge_count + 1 - last_event_accept < QUARTER_GAP) return 0;
     if (is_idle && next_packet == idle_packet && idle_state != 2) return 0;
+    if (is_ready_reset && (reset_pending || reset_active ||
+                           (segment < segment_total - 1 && next_packet >= cut_trigger_packet))) return 0;
     return 1;
   endfunction
 
@@ -412,6 +421,43 @@ module crystal_processor_tb;
     endcase
   endtask
 
+  // cut after a random event of the segment but its first, so that records are
+  // still due, and only once the first record has left
+  task automatic plan_ready_cut();
+    int first_event, last, choices, pick;
+    last = segment_packet_start[segment + 1];
+    first_event = segment_packet_start[segment];
+    while (first_event < last && packet_type(first_event) != 4'd1) first_event++;
+    ready_samples = 0;
+    if (segment == segment_total - 1) return;
+    choices = 0;
+    for (int p = first_event + 1; p < last - 1; p++) if (packet_type(p) == 4'd1) choices++;
+    if (choices == 0) begin
+      fail($sformatf("segment %0d has fewer than two events before its last packet", segment));
+      return;
+    end
+    first_record_beat = packet_beat_start[first_event];
+    pick = int'(next_random() % choices);
+    for (int p = first_event + 1; p < last - 1; p++)
+      if (packet_type(p) == 4'd1) begin
+        if (pick == 0) cut_trigger_packet = p + 1;
+        pick--;
+      end
+  endtask
+
+  // in_valid stays low until in_ready has been high for two cycles, then a
+  // reset of the minimum length
+  task automatic consider_ready_cut();
+    if (segment < 0 || segment >= segment_total - 1 || reset_pending || reset_active) return;
+    if (next_packet < cut_trigger_packet || in_valid !== 1'b0 || next_beat < first_record_beat + 2 ||
+        sample_in_ready !== 1'b1) begin
+      ready_samples = 0;
+      return;
+    end
+    ready_samples++;
+    if (ready_samples >= 2) request_reset(1 + int'(next_random() % 3), 3);
+  endtask
+
   // edge A + 2: the ports are closed, so the stimulus moves on to the next segment
   task automatic enter_segment();
     if (segment >= 0) begin
@@ -432,6 +478,11 @@ module crystal_processor_tb;
             cut_writes_seen = 1;
             $display("reset %0d came with table or flood writes in flight", reset_count);
           end
+      if (is_ready_reset) begin
+        $display("reset %0d came with in_valid low and in_ready high, %0d beats due", reset_count,
+                 packet_beat_start[fall_packet] - fall_beat);
+        if (packet_beat_start[fall_packet] > fall_beat) busy_reset_seen = 1;
+      end
     end
     segment++;
     if (segment >= segment_total) fail("reset beyond the last segment");
@@ -448,6 +499,7 @@ module crystal_processor_tb;
       in_data = packets[next_packet];
     end
     if (is_reset) plan_cut();
+    if (is_ready_reset) plan_ready_cut();
   endtask
 
   task automatic accept_packet();
@@ -498,6 +550,9 @@ module crystal_processor_tb;
       reset_rise_edge = -1;
       fall_packet = next_packet;
       fall_beat = next_beat;
+      if (is_ready_reset && segment >= 0 && (edge_in_valid !== 1'b0 || edge_in_ready !== 1'b1))
+        fail($sformatf("rst_n fell with in_valid %b and in_ready %b, not with the input stage idle",
+                       edge_in_valid, edge_in_ready));
     end else if (edge_rst_n === 1'b1 && reset_active && reset_rise_edge < 0) begin
       reset_rise_edge = edge_count;
     end
@@ -506,6 +561,13 @@ module crystal_processor_tb;
     out_fire = reset_acted && edge_out_valid === 1'b1 && edge_out_ready === 1'b1;
     if (in_fire) accept_packet();
     if (out_fire) take_beat();
+
+    if (is_ready_reset && edge_count == reopen_edge) begin
+      if (!in_fire)
+        fail($sformatf("no input transfer at edge %0d, R + 4 (rst_n sampled high at edge %0d), in_valid %b, in_ready %b",
+                       edge_count, reset_rise_edge, edge_in_valid, edge_in_ready));
+      reopen_count++;
+    end
 
     if (idle_state != 1 && edge_count - last_progress_edge > WATCHDOG_CYCLES)
       fail($sformatf("watchdog: no transfer for %0d cycles, waiting for %s, expected %016h",
@@ -534,6 +596,9 @@ module crystal_processor_tb;
       end else begin
         if (reset_count > 0 && reset_rise_edge - reset_fall_edge == 3) minimum_reset_seen = 1;
         if (reset_count > 0 && reset_rise_edge - reset_fall_edge > 3) long_reset_seen = 1;
+        if (is_ready_reset && reset_count > 0 && reset_rise_edge - reset_fall_edge != 3)
+          fail($sformatf("rst_n sampled low at %0d edges, not the minimum of three", reset_rise_edge - reset_fall_edge));
+        if (is_ready_reset) reopen_edge = reset_rise_edge + 4;
         reset_active = 0;
         reset_pending = 0;
         last_progress_edge = edge_count;
@@ -585,10 +650,12 @@ module crystal_processor_tb;
     end
 
     if (is_reset) consider_cut();
+    if (is_ready_reset) consider_ready_cut();
 
     if (segment < 0) out_ready = 1'b1;
     else if (hold_output) out_ready = 1'b0;
     else if (is_backpressure) out_ready = backpressure_ready();
+    else if (is_ready_reset) out_ready = (next_random() % 4) != 0;
     else out_ready = 1'b1;
 
     if (!draining && segment == segment_total - 1 && !reset_active && next_packet == packet_total &&
@@ -679,6 +746,12 @@ module crystal_processor_tb;
       if (!minimum_reset_seen || !long_reset_seen) fail("resets did not cover both the minimum and a longer length");
     end
 
+    if (is_ready_reset) begin
+      $display("%0d of %0d releases took a packet at R + 4", reopen_count, reset_count + 1);
+      if (reopen_count != reset_count + 1) fail("a release without a packet taken at R + 4");
+      if (!busy_reset_seen) fail("no reset came with records or responses due");
+    end
+
     if (failed) return;
     $display("BENCH PASS");
     $finish;
@@ -722,6 +795,11 @@ module crystal_processor_tb;
     cut_writes_seen = 0;
     minimum_reset_seen = 0;
     long_reset_seen = 0;
+    first_record_beat = 0;
+    ready_samples = 0;
+    reopen_edge = -1;
+    reopen_count = 0;
+    busy_reset_seen = 0;
     idle_packet = -1;
     idle_state = 0;
     idle_end = 0;
@@ -757,13 +835,17 @@ module crystal_processor_tb;
     is_double = test_name == "double";
     is_backpressure = test_name == "backpressure";
     is_reset = test_name == "reset";
+    is_ready_reset = test_name == "ready_reset";
     scrambles_idle_data = is_quarter || is_latency;
     if (!(is_workload || is_idle || is_quarter || is_latency || is_double || is_backpressure || is_reset ||
+          is_ready_reset ||
           test_name == "config" || test_name == "flood" || test_name == "directed"))
       fail({"unknown run ", test_name});
 
     load_cases();
-    if (!is_reset && segment_total != 1) fail($sformatf("run %s has %0d segments", test_name, segment_total));
+    if (!is_reset && !is_ready_reset && segment_total != 1)
+      fail($sformatf("run %s has %0d segments", test_name, segment_total));
+    if (is_ready_reset && segment_total < 2) fail("the ready_reset run needs at least two segments");
     if (is_reset && segment_total < 3) fail("the reset run needs at least three segments");
     if (is_idle && !failed) begin
       for (int p = 0; p < packet_total; p++) if (packet_type(p) == 4'd1) idle_packet = p + 1;

@@ -1,0 +1,221 @@
+#!/usr/bin/env python3
+"""Mutants of the input stage's control-gate enable without its reset terms, each to be caught by the bench."""
+
+import argparse
+import concurrent.futures
+import json
+import os
+import re
+import shutil
+import subprocess
+import sys
+import time
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parent.parent
+MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+TARGET = "rtl/input_stage.sv"
+ENABLE = re.compile(r"assign\s+control_load\s*=[^;]*;")
+PROPERTY = re.compile(r"\n[ \t]*control_hold\s*:\s*assert\s+property\b[^;]*;")
+MUTANTS = {
+    "port": ["!port_rst_n"],
+    "core": ["!core_rst_n"],
+    "both": ["!port_rst_n", "!core_rst_n"],
+}
+RUN_SECONDS = 60
+
+
+class Failure(Exception):
+    pass
+
+
+def drop_term(statement, term):
+    pattern = re.compile(r"\s*\|\s*" + re.escape(term) + r"(?![\w$])")
+    changed, count = pattern.subn("", statement)
+    if count != 1:
+        raise Failure(f"the term {term} occurs {count} times in '{statement}'")
+    return changed
+
+
+def mutate(text, terms):
+    enables = ENABLE.findall(text)
+    if len(enables) != 1:
+        raise Failure(f"{TARGET}: {len(enables)} assignments of control_load, expected one")
+    statement = enables[0]
+    for term in terms:
+        statement = drop_term(statement, term)
+
+    # the design's own property would catch the mutant, so it goes, and the
+    # verdict is left to the bench
+    text, count = PROPERTY.subn("", text.replace(enables[0], statement))
+    if count != 1:
+        raise Failure(f"{TARGET}: {count} control_hold properties, expected one")
+    return text, statement
+
+
+def copy_sources(design, work, terms):
+    work.mkdir(parents=True)
+    sources = []
+    statement = None
+    for name in design["files"]:
+        source = ROOT / name
+        if not source.is_file():
+            raise Failure(f"missing RTL file {source}")
+        copy = work / name
+        copy.parent.mkdir(parents=True, exist_ok=True)
+        text = source.read_text()
+        if terms and name == TARGET:
+            text, statement = mutate(text, terms)
+        copy.write_text(text)
+        sources.append(copy)
+    if terms and statement is None:
+        raise Failure(f"{TARGET} is not among the design's files")
+    return sources, statement
+
+
+def kit_models():
+    pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram" / "verilog"
+    models = [ROOT / "tests" / "clock_gate_cells.v", pdk / f"{MACRO}.v",
+              pdk / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
+    missing = [str(path) for path in models if not path.is_file()]
+    if missing:
+        raise Failure(f"missing cell models: {' '.join(missing)}")
+    return models
+
+
+# no --assert: only the bench's own checks decide
+def build(design, work, sources, jobs):
+    bench = design["bench"]
+    testbench = [ROOT / name for name in bench["files"]]
+    missing = [str(path) for path in testbench if not path.is_file()]
+    if missing:
+        raise Failure(f"missing bench files: {' '.join(missing)}")
+    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", bench.get("timescale", "1ns/1ps"),
+               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", bench["top"],
+               "-Mdir", str(work / "obj")]
+    command += [str(path) for path in sources + kit_models() + testbench]
+    log = work / "verilator.log"
+    with open(log, "w") as stream:
+        result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
+    binary = work / "obj" / f"V{bench['top']}"
+    if result.returncode != 0 or not binary.is_file():
+        tail = log.read_text(errors="replace").splitlines()[-10:]
+        raise Failure(f"Verilator exited with {result.returncode}, see {log}:\n" + "\n".join(tail))
+    return binary
+
+
+def run_bench(binary, work, plusargs, name):
+    log = work / f"{name}.log"
+    started = time.time()
+    try:
+        result = subprocess.run([str(binary), *plusargs], cwd=ROOT, capture_output=True, text=True,
+                                timeout=RUN_SECONDS)
+    except subprocess.TimeoutExpired as error:
+        output = error.stdout or ""
+        log.write_text(output.decode(errors="replace") if isinstance(output, bytes) else output)
+        return False, f"timeout after {RUN_SECONDS} s", time.time() - started
+    output = result.stdout + result.stderr
+    log.write_text(output)
+    lines = output.splitlines()
+
+    # verilator's own closing report starts with "- "
+    printed = [line for line in lines if not line.startswith("- ")]
+    last = printed[-1] if printed else ""
+    errors = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
+    if result.returncode == 0 and last == "BENCH PASS" and not errors:
+        return True, "BENCH PASS", time.time() - started
+    reason = f"exit {result.returncode}"
+    if "BENCH FAIL" in output:
+        index = next(i for i, line in enumerate(lines) if "BENCH FAIL" in line)
+        reason = lines[max(0, index - 2)]
+    elif errors:
+        reason = errors[0]
+    elif last:
+        reason = f"exit {result.returncode}, last line '{last}'"
+    return False, reason, time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--design", default=str(ROOT / "design.json"))
+    parser.add_argument("--work", default=str(ROOT / "build" / "reset_mutants"))
+    parser.add_argument("--threads", type=int, default=6)
+    parser.add_argument("--runs", nargs="+", default=["ready_reset", "reset"], help="bench runs, by +test name")
+    args = parser.parse_args()
+
+    started = time.time()
+    if shutil.which("verilator") is None:
+        print("FAIL verilator is not on PATH")
+        return 1
+    design = json.loads(Path(args.design).read_text())
+    listed = {entry.split()[0]: entry.split() for entry in design["bench"]["plusargs"]}
+    period = f"+period_ns={design['clocks'][0]['period_ns']}"
+    runs = {}
+    for name in args.runs:
+        entry = listed.get(f"+test={name}")
+        if entry is None:
+            print(f"FAIL the bench has no run +test={name} in design.json")
+            return 1
+        runs[name] = entry + [period]
+
+    work = Path(args.work)
+    if work.exists():
+        shutil.rmtree(work)
+    variants = {"unmutated": []} | MUTANTS
+
+    # builds in parallel within the thread budget
+    workers = max(1, min(len(variants), args.threads // 3))
+    jobs = max(1, args.threads // workers)
+    binaries = {}
+    statements = {}
+    failures = []
+
+    def prepare(name):
+        sources, statement = copy_sources(design, work / name, variants[name])
+        return build(design, work / name, sources, jobs), statement
+
+    with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
+        futures = {name: pool.submit(prepare, name) for name in variants}
+        for name, future in futures.items():
+            try:
+                binaries[name], statements[name] = future.result()
+            except Failure as error:
+                failures.append(f"{name}: {error}")
+    print(f"built {len(binaries)} of {len(variants)} benches in {time.time() - started:.0f} s, "
+          f"{workers} at a time with {jobs} jobs each")
+    if failures:
+        for failure in failures:
+            print(f"FAIL {failure}")
+        return 1
+
+    # every run on every build, in parallel
+    results = {}
+    with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
+        futures = {(variant, run): pool.submit(run_bench, binaries[variant], work / variant, plusargs, run)
+                   for variant in variants for run, plusargs in runs.items()}
+        for key, future in futures.items():
+            results[key] = future.result()
+
+    for run in runs:
+        passed, reason, seconds = results["unmutated", run]
+        print(f"unmutated: {run} {'passed' if passed else 'FAILED: ' + reason} ({seconds:.2f} s)")
+        if not passed:
+            failures.append(f"the unmutated RTL fails run {run}")
+
+    for variant in MUTANTS:
+        killers = [run for run in runs if not results[variant, run][0]]
+        change = statements[variant].strip()
+        if killers:
+            detail = "; ".join(f"{run}: {results[variant, run][1]}" for run in killers)
+            print(f"mutant {variant} ({change}): killed by {', '.join(killers)} -- {detail}")
+        else:
+            print(f"mutant {variant} ({change}): SURVIVED {', '.join(runs)}")
+            failures.append(f"mutant {variant} survived")
+
+    verdict = "PASS" if not failures else "FAIL " + "; ".join(failures)
+    print(f"{verdict}, reset mutants, {time.time() - started:.0f} s")
+    return 0 if not failures else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

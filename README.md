@@ -93,10 +93,12 @@ Open:
   an RTL change, which is not made.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart.
-- The bench never applies a reset with `in_valid` low and `in_ready` high, so
-  the reset term of the input stage's control-gate enable is covered only by
-  an equivalence run between the gated and the ungated netlists, made once
-  outside the flow.
+- `make reset_mutants` fails: the copy of the input stage without
+  `!core_rst_n` in its control-gate enable passes both runs. The term is
+  redundant, since the synchronizer holds `port_rst_n` low whenever
+  `core_rst_n` is low, and in scan test both follow `rst_n`, so no bench can
+  tell that copy apart. The copies without `!port_rst_n` and without both
+  fail `ready_reset` at A + 2.
 - The sign-off's DRC ran without the kit's density rules, which the command
   leaves out of a plain block by default, and no metal fill is drawn.
 - The input stage draws 0.73 mW in the quarter-rate run, against 0.08 mW at
@@ -123,6 +125,7 @@ needs.
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
 | `make views` | The hand-off views of the final layout in `build/crystal_processor/views/`, each read back and checked against the final database |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
+| `make reset_mutants` | Builds the bench on the RTL and on three copies whose input-stage control-gate enable lacks `!port_rst_n`, `!core_rst_n` or both, and runs `ready_reset` and `reset` on each; fails unless the RTL passes and every copy fails a run |
 
 The sign-off of the project is the installed `signoff` command, which this
 repository needs and does not contain. It is configured in
