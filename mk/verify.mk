@@ -47,7 +47,8 @@ signoff: finish
 	exit $$status
 
 # the input stage's control-gate enable without its reset terms, built with
-# Verilator and run on the reset runs; every mutant must fail a run
+# Verilator and run on the reset runs; the port and both mutants must fail a
+# run, and the core mutant must be proved equivalent by Yosys
 RESET_MUTANT_RUNS ?= ready_reset reset
 reset_mutants:
 	$(PYTHON) scripts/reset_mutants.py --design $(DESIGN_JSON) --work build/reset_mutants --threads $(THREADS) \

@@ -93,12 +93,13 @@ Open:
   an RTL change, which is not made.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart.
-- `make reset_mutants` fails: the copy of the input stage without
-  `!core_rst_n` in its control-gate enable passes both runs. The term is
-  redundant, since the synchronizer holds `port_rst_n` low whenever
-  `core_rst_n` is low, and in scan test both follow `rst_n`, so no bench can
-  tell that copy apart. The copies without `!port_rst_n` and without both
-  fail `ready_reset` at A + 2.
+- A mutant that only removes `!core_rst_n` from the input stage's
+  control-gate enable is equivalent to the RTL, so no test can catch it: the
+  reset synchronizer holds `port_rst_n` low whenever `core_rst_n` is low, and
+  in scan test both follow `rst_n`, so the term adds nothing to the enable.
+  `make reset_mutants` still runs the bench on that copy, which passes both
+  runs, and proves it equivalent with Yosys instead. The copies without
+  `!port_rst_n` and without both fail `ready_reset` at A + 2.
 - The sign-off's DRC ran without the kit's density rules, which the command
   leaves out of a plain block by default, and no metal fill is drawn.
 - The input stage draws 0.73 mW in the quarter-rate run, against 0.08 mW at
@@ -125,7 +126,7 @@ needs.
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
 | `make views` | The hand-off views of the final layout in `build/crystal_processor/views/`, each read back and checked against the final database |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
-| `make reset_mutants` | Builds the bench on the RTL and on three copies whose input-stage control-gate enable lacks `!port_rst_n`, `!core_rst_n` or both, and runs `ready_reset` and `reset` on each; fails unless the RTL passes and every copy fails a run |
+| `make reset_mutants` | Builds the bench on the RTL and on three copies whose input-stage control-gate enable lacks `!port_rst_n`, `!core_rst_n` or both, and runs `ready_reset` and `reset` on each; proves the copy without `!core_rst_n` equivalent to the RTL in the top's reset connection; fails unless the RTL passes, the other two copies fail a run and the proof holds |
 
 The sign-off of the project is the installed `signoff` command, which this
 repository needs and does not contain. It is configured in
