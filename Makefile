@@ -114,9 +114,9 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(SETUP) $
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
-# continuous integration: model, bench, coverage and mutants, then the flow
+# continuous integration: model, bench, coverage and mutants, the reset mutants, then the flow
 # through global placement with the design checks
-ci: model-test cases-check verify global_place check_floorplan early
+ci: model-test cases-check verify reset_mutants global_place check_floorplan early
 
 check_floorplan: $(BUILD)/place/global.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/global.json

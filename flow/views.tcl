@@ -161,6 +161,7 @@ layout.write(out, options)
 
   liberty {
     set corner $::env(CORNER)
+    set mode $::env(MODE)
     set spef $out_dir/${design}_$corner.spef
     require $netlist $spef
 
@@ -179,7 +180,7 @@ layout.write(out, options)
     # cell into every arc, the clock port's into every setup, hold and output arc
     set ::clock_tree_built 1
     set ::views 1
-    read_constraints func
+    read_constraints $mode
 
     # it would also count the constraints' port loads into the input pin
     # capacitances, and into every clock to output on top of the table's own
@@ -215,11 +216,88 @@ layout.write(out, options)
       utl::error FLW 67 "The constraints keep [llength $kept] port drivers or loads, the first: [lindex $kept 0]"
     }
 
-    set lib $out_dir/${design}_$corner.lib
+    # late model for setup at the chip
+    set name ${design}_${mode}_$corner
+    set late $out_dir/${name}_late.lib
     without_warnings {
-      write_timing_model -library_name ${design}_$corner -cell_name $design $lib
+      write_timing_model -library_name ${name}_late -cell_name $design $late
     }
-    utl::report "Wrote $lib."
+
+    # write_timing_model puts the latest arrival into every clock to output
+    # table. The early model moves each table by the lead of the earliest
+    # arrival over the latest, per port bit and output edge, measured here
+    # without the derates, which the model leaves out as well
+    foreach type {-cell_delay -net_delay} {
+      set_timing_derate -early $type 1.0
+      set_timing_derate -late $type 1.0
+    }
+    set clock_ports {}
+    foreach clock [all_clocks] {
+      foreach source [get_property $clock sources] {
+        lappend clock_ports [get_full_name $source]
+      }
+    }
+    unset_input_delay [lmap port [all_inputs] {expr {[get_full_name $port] in $clock_ports ? [continue] : $port}}]
+    set shifts {}
+    foreach port [all_outputs] {
+      foreach edge {rise fall} {
+        set arrivals {}
+        foreach side {min max} {
+          set path [lindex [find_timing_paths -${edge}_to $port -path_delay $side] 0]
+          if {$path ne ""} {
+            lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+          }
+        }
+        if {[llength $arrivals] == 2} {
+          dict set shifts [get_full_name $port] $edge [expr {[lindex $arrivals 0] - [lindex $arrivals 1]}]
+        } elseif {[llength $arrivals]} {
+          utl::error FLW 69 "[get_full_name $port] has only one of its min and max paths for its $edge edge."
+        }
+      }
+    }
+
+    # early model for hold at the chip
+    set lines {}
+    set pin ""
+    set arc ""
+    set table ""
+    set moved {}
+    foreach line [split [string trimright [file_text $late]] \n] {
+      if {[regexp {^library \(} $line]} {
+        set line "library (${name}_early) \{"
+      }
+      regexp {^\s*pin\("([^"]+)"\)} $line -> pin
+      regexp {^\s*timing_type : (\S+);} $line -> arc
+      regexp {^\s*timing\(\)} $line -> arc
+      regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition|\w+_constraint)\(} $line -> table
+      if {$arc eq "rising_edge" && $table in {cell_rise cell_fall}
+          && [regexp {^(\s*values\(")([^"]*)("\);)$} $line -> head values tail]} {
+        set edge [string range $table 5 end]
+        if {![dict exists $shifts $pin $edge]} {
+          utl::error FLW 70 "$late: $pin has a $table table but no measured arrival."
+        }
+        set shift [dict get $shifts $pin $edge]
+        set values [lmap value [split $values ,] {format %.5f [expr {[string trim $value] + $shift}]}]
+        set line "$head[join $values ,]$tail"
+        dict set moved $pin $edge 1
+      }
+      lappend lines $line
+    }
+    dict for {port edges} $shifts {
+      foreach edge [dict keys $edges] {
+        if {![dict exists $moved $port $edge]} {
+          utl::error FLW 71 "$late has no $edge table of a clock to output at $port."
+        }
+      }
+    }
+    set early $out_dir/${name}_early.lib
+    set stream [open $early w]
+    puts $stream [join $lines \n]
+    close $stream
+    set leads [concat {*}[lmap {port edges} $shifts {dict values $edges}]]
+    utl::report [format "Wrote %s and %s, whose %d clock to output tables lead the late ones by %.1f to %.1f ps." \
+      $late $early [llength $leads] [expr {-1000 * max(0, [tcl::mathfunc::max {*}$leads])}] \
+      [expr {-1000 * [tcl::mathfunc::min {*}$leads]}]]
   }
 
   sdc {

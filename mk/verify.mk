@@ -36,6 +36,7 @@ SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) reset_mutants || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gating GATING_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/eco/$(DESIGN).spef || status=1; \

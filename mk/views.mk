@@ -4,8 +4,10 @@ VIEWS := $(BUILD)/views
 VIEW_CORNERS := slow typ fast
 VIEW_MODES := func shift
 VIEW_SOURCE := $(BUILD)/final/$(DESIGN)
+VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+  $(VIEWS)/$(DESIGN)_$(mode)_$(corner)_late.lib $(VIEWS)/$(DESIGN)_$(mode)_$(corner)_early.lib))
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v $(VIEW_CORNERS:%=_%.spef) \
-  $(VIEW_CORNERS:%=_%.lib) $(VIEW_MODES:%=_%.sdc))
+  $(VIEW_MODES:%=_%.sdc)) $(VIEW_LIBS)
 
 .PHONY: views view_checks
 
@@ -30,9 +32,14 @@ $(VIEWS)/$(DESIGN)_%.spef: $(VIEW_SOURCE).odb flow/views.tcl $(SETUP)
 	@mkdir -p $(@D)/log
 	VIEW=spef CORNER=$* $(OPENROAD) -log $(@D)/log/spef_$*.log flow/views.tcl
 
-$(VIEWS)/$(DESIGN)_%.lib: $(VIEWS)/$(DESIGN).v $(VIEWS)/$(DESIGN)_%.spef flow/views.tcl $(SETUP) $(SDC)
-	@mkdir -p $(@D)/log
-	VIEW=liberty CORNER=$* $(OPENROAD) -log $(@D)/log/liberty_$*.log flow/views.tcl
+# a late and an early model for each mode and corner, written together
+define liberty_rule
+$(VIEWS)/$(DESIGN)_$(1)_$(2)_late.lib $(VIEWS)/$(DESIGN)_$(1)_$(2)_early.lib &: $(VIEWS)/$(DESIGN).v \
+    $(VIEWS)/$(DESIGN)_$(2).spef flow/views.tcl $(SETUP) $(SDC)
+	@mkdir -p $$(@D)/log
+	VIEW=liberty MODE=$(1) CORNER=$(2) $(OPENROAD) -log $$(@D)/log/liberty_$(1)_$(2).log flow/views.tcl
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call liberty_rule,$(mode),$(corner)))))
 
 $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_SOURCE).odb $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)_%.spef) flow/views.tcl $(SETUP) $(SDC)
 	@mkdir -p $(@D)/log
@@ -48,8 +55,9 @@ view_checks: $(VIEW_FILES)
 	CHECK=netlist NETLIST=logic $(call CHECK_VIEWS,netlist) \
 	CHECK=netlist NETLIST=power $(call CHECK_VIEWS,netlist_pg) \
 	CHECK=spef $(call CHECK_VIEWS,spef) \
-	$(foreach corner,$(VIEW_CORNERS),CHECK=block_timing CORNER=$(corner) $(call CHECK_VIEWS,block_timing_$(corner)) \
-	  CHECK=model_timing CORNER=$(corner) $(call CHECK_VIEWS,liberty_$(corner))) \
+	$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
+	  CHECK=block_timing MODE=$(mode) CORNER=$(corner) $(call CHECK_VIEWS,block_timing_$(mode)_$(corner)) \
+	  CHECK=model_timing MODE=$(mode) CORNER=$(corner) $(call CHECK_VIEWS,liberty_$(mode)_$(corner)))) \
 	$(foreach mode,$(VIEW_MODES),CHECK=sdc_block MODE=$(mode) $(call CHECK_VIEWS,sdc_block_$(mode)) \
 	  CHECK=sdc MODE=$(mode) $(call CHECK_VIEWS,sdc_$(mode))) \
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --def $(VIEW_SOURCE).def \

@@ -463,15 +463,16 @@ switch $check {
     # func without port drivers, and neither derates, uncertainty nor port
     # delays, which the chip adds itself
     set corner $::env(CORNER)
+    set mode $::env(MODE)
     set spef $view_dir/${design}_$corner.spef
-    set figures_file $work/block_$corner.txt
+    set figures_file $work/block_${mode}_$corner.txt
     file delete $figures_file
     require $netlist $spef
     read_cells
     read_one_corner $netlist $corner
     set ::clock_tree_built 1
     set ::views 1
-    read_constraints func
+    read_constraints $mode
     foreach type {-cell_delay -net_delay} {
       set_timing_derate -early $type 1.0
       set_timing_derate -late $type 1.0
@@ -513,14 +514,17 @@ switch $check {
       lappend lines "pin [get_full_name $port] [net_load [get_full_name $port]]"
     }
     write_lines $figures_file $lines
-    puts "$corner corner: figures of [llength [all_inputs]] inputs and [llength [all_outputs]] outputs in $figures_file"
+    puts "mode $mode, $corner corner: figures of [llength [all_inputs]] inputs and [llength [all_outputs]] outputs in $figures_file"
   }
 
   model_timing {
     set corner $::env(CORNER)
-    set lib $view_dir/${design}_$corner.lib
-    set figures_file $work/block_$corner.txt
-    require $lib $netlist $figures_file
+    set mode $::env(MODE)
+    set name ${design}_${mode}_$corner
+    set late $view_dir/${name}_late.lib
+    set early $view_dir/${name}_early.lib
+    set figures_file $work/block_${mode}_$corner.txt
+    require $late $early $netlist $figures_file
     set block {}
     set loads {}
     set pins {}
@@ -538,14 +542,21 @@ switch $check {
       utl::error FLW 121 "$figures_file is incomplete."
     }
 
+    # as the chip reads them: the late model for max paths, the early one for min
     read_cells
+    define_corners $corner
     without_warnings {
       read_lef $view_dir/$design.lef
-      read_liberty $lib
+      read_liberty -corner $corner -max $late
+      read_liberty -corner $corner -min $early
     }
-    set cell [get_lib_cells -quiet */$design]
-    if {[llength $cell] != 1} {
-      utl::error FLW 122 "$lib has no cell $design."
+    set libraries {}
+    foreach lib [list $late $early] {
+      set library [lindex [regexp -inline -line {^library \(([^)]+)\)} [file_text $lib]] 1]
+      if {[llength [get_lib_cells -quiet $library/$design]] != 1} {
+        utl::error FLW 122 "$lib has no cell $design."
+      }
+      lappend libraries $library
     }
 
     # the model in a wrapper with the netlist's ports, against the same clock and loads
@@ -580,28 +591,31 @@ switch $check {
 
     # every netlist port in the model with its direction, the clock a clock pin
     set misses {}
-    foreach port $ports {
-      lassign $port direction range name
-      set pin [lindex [get_lib_pins -quiet */$design/$name] 0]
-      if {$pin eq "" || [get_property $pin direction] ne $direction} {
-        lappend misses "$name: [expr {$pin eq "" ? "missing" : [get_property $pin direction]}] in the model"
+    foreach library $libraries {
+      foreach port $ports {
+        lassign $port direction range name
+        set pin [lindex [get_lib_pins -quiet $library/$design/$name] 0]
+        if {$pin eq "" || [get_property $pin direction] ne $direction} {
+          lappend misses "$name: [expr {$pin eq "" ? "missing" : [get_property $pin direction]}] in $library"
+        }
       }
-    }
-    if {![get_property [get_lib_pins */$design/$clock_name] is_clock]} {
-      lappend misses "$clock_name: no clock pin in the model"
+      if {![get_property [get_lib_pins $library/$design/$clock_name] is_clock]} {
+        lappend misses "$clock_name: no clock pin in $library"
+      }
     }
 
-    # input pin capacitances, every port bit with its arcs, and the earliest
-    # clock to output, which the model takes from the latest
+    # input pin capacitances of both models, then every port bit with its arcs
     set worst_load {0 -}
-    dict for {name block_load} $pins {
-      set model_load [get_property [get_lib_pins */$design/$name] capacitance]
-      set difference [expr {$model_load - $block_load}]
-      if {abs($difference) > $load_tolerance} {
-        lappend misses "$name: pin capacitance $model_load pF in the model, $block_load in the block"
-      }
-      if {abs($difference) >= abs([lindex $worst_load 0])} {
-        set worst_load [list $difference $name]
+    foreach library $libraries {
+      dict for {name block_load} $pins {
+        set model_load [get_property [get_lib_pins $library/$design/$name] capacitance]
+        set difference [expr {$model_load - $block_load}]
+        if {abs($difference) > $load_tolerance} {
+          lappend misses "$name: pin capacitance $model_load pF in $library, $block_load in the block"
+        }
+        if {abs($difference) >= abs([lindex $worst_load 0])} {
+          set worst_load [list $difference $name]
+        }
       }
     }
     set worst {}
@@ -630,24 +644,25 @@ switch $check {
         if {![dict exists $worst $key] || abs($difference) > abs([lindex [dict get $worst $key] 2])} {
           dict set worst $key [list $expected $found $difference $name]
         }
-        if {abs($difference) > $time_tolerance && $label ne "earliest"} {
+        if {abs($difference) > $time_tolerance} {
           lappend misses [format "%s: %s %.4f ns in the model, %.4f in the block" $name $label $found $expected]
+        } elseif {$label eq "earliest" && $difference > 0} {
+          lappend misses [format "%s: earliest %.4f ns in the model, after the block's %.4f" $name $found $expected]
         }
       }
     }
 
     set clock_load [dict get $pins $clock_name]
-    puts [format "%s corner: %s %.4f pF in the block, %+.2f fF in the model; input pins within %.2f fF (%s)" \
-      $corner $clock_name $clock_load \
-      [expr {([get_property [get_lib_pins */$design/$clock_name] capacitance] - $clock_load) * 1000}] \
+    puts [format "mode %s, %s corner: %s %.4f pF in the block, %+.2f fF in the models; input pins within %.2f fF (%s)" \
+      $mode $corner $clock_name $clock_load \
+      [expr {([get_property [get_lib_pins [lindex $libraries 0]/$design/$clock_name] capacitance] - $clock_load) * 1000}] \
       [expr {abs([lindex $worst_load 0]) * 1000}] [lindex $worst_load 1]]
     puts [format "%-12s %-9s %10s %10s %10s  %s" ports figure block_ns model_ns diff_ps worst_bit]
     dict for {key values} $worst {
       lassign $values expected found difference name
       puts [format "%-12s %-9s %10.4f %10.4f %10.1f  %s" {*}$key $expected $found [expr {$difference * 1000}] $name]
     }
-    puts "The earliest clock to output is not compared: the model repeats the latest there."
-    report_misses "Liberty $lib against the block at the $corner corner" $misses
+    report_misses "Liberty $late and $early against the block in mode $mode at the $corner corner" $misses
   }
 
   sdc_block -
