@@ -2,8 +2,9 @@ Integration notes
 =================
 
 The crystal processor is delivered as one hard macro with its GDS, LEF, gate
-netlists with and without supply pins, SPEF and Liberty timing views at the
-slow, typical and fast corners, and the constraints by mode. This note gives
+netlists with and without supply pins, SPEF at the slow, typical and fast
+corners, a late and an early Liberty timing model for each corner and mode,
+and the constraints by mode. This note gives
 what the chip needs to place, supply, clock and test it. Ports and protocols
 are in the interface manual. Figures of the layout are from run ``route-7``,
 the clean build of release 1.0 at commit d5fa7c4, unless a figure names
@@ -153,7 +154,7 @@ registers, and the three synchronizer flops hang on the always-on tree.
 
 The port budgets of the hand-off constraints
 count from the mean clock arrival at the macro's registers, while the arcs of
-the Liberty views count from the ``clk`` pin.
+the timing models count from the ``clk`` pin.
 
 .. list-table:: Port budgets in mode func
    :header-rows: 1
@@ -290,11 +291,17 @@ view, or when any check misses.
        ``crystal_processor_fast.spef``
      - Parasitics with coupling capacitance
      - OpenRCX on the final database, one session for each corner
-   * - ``crystal_processor_slow.lib``, ``crystal_processor_typ.lib``,
-       ``crystal_processor_fast.lib``
-     - Timing models
+   * - ``crystal_processor_MODE_CORNER_late.lib``, for ``MODE`` ``func`` or
+       ``shift`` and ``CORNER`` ``slow``, ``typ`` or ``fast``
+     - Timing model for the chip's setup (max) analysis, with the latest
+       clock to output
      - ``write_timing_model`` on the gate netlist with its corner's SPEF, one
-       session for each corner
+       session for each mode and corner
+   * - ``crystal_processor_MODE_CORNER_early.lib``
+     - Timing model for the chip's hold (min) analysis, with the earliest
+       clock to output
+     - The late model of the same session, with each clock-to-output table
+       moved by the block's own lead of the earliest arrival over the latest
    * - ``crystal_processor_func.sdc``, ``crystal_processor_shift.sdc``
      - Constraints by mode, flat
      - ``write_sdc`` after the block's constraints are read in the mode
@@ -341,42 +348,76 @@ same session.
 Timing models
 ~~~~~~~~~~~~~
 
-Each timing model is written in a session that loads only the libraries of its
+Each corner and mode has a pair of models. The late model gives the latest
+clock to output of every output bit and serves the chip's setup analysis; the
+early model gives the earliest and serves its hold analysis. Both hold the
+same setup and hold constraints, pin capacitances and clock-tree arcs. The
+chip reads the pair of a corner as the maximum and minimum library of that
+corner, with its own libraries beside them:
+
+.. code-block:: tcl
+
+   define_corners slow fast
+   read_liberty -corner fast sg13g2_stdcell_fast_1p32V_m40C.lib
+   read_liberty -corner fast -max crystal_processor_func_fast_late.lib
+   read_liberty -corner fast -min crystal_processor_func_fast_early.lib
+
+and likewise for each further corner. A chip that times scan shift reads
+the ``shift`` models in that mode's analysis. The late model alone, read
+without ``-max``, serves both analyses and makes every hold check on a path
+from the macro's outputs optimistic by the lead in the table below.
+
+Each pair is written in a session that loads only the libraries of its
 corner, because with several corners loaded the fast model would get the
 clock-to-output delays of the slow corner and hide its hold requirements. The
 clock is propagated through the routed tree with the parasitics of the
-corner's SPEF. The constraints are those of mode func without the drivers and
+corner's SPEF. The constraints are those of the mode without the drivers and
 loads of the ports, since ``write_timing_model`` would count the driver of
 ``clk`` into every arc, the port loads into the input pin capacitances, and
 the output loads once more into every clock-to-output arc.
+
+``write_timing_model`` puts the latest arrival into every clock-to-output
+table. The early model is the late one with each table moved by the
+difference between the earliest and the latest arrival at that output bit
+and edge, which the same session measures with derates of one and no input
+delays, as the model is made. The tables keep the late model's dependence on
+the load. No model is edited by hand.
 
 .. list-table:: Arcs of the timing models
    :header-rows: 1
 
    * - Pins
-     - Arcs
+     - Mode func
+     - Mode shift
    * - ``clk``
      - Clock pin, with the insertion delay of the tree as minimum and maximum
        clock tree arcs
+     - As in func
    * - ``in_valid``, ``in_data``, ``out_ready``, ``scan_in``
+     - Setup and hold
      - Setup and hold
    * - ``rst_n``
      - Setup only, since the synchronizer takes it without a hold check
+     - Setup and hold, since the tester drives the reset through the bypass
    * - ``in_ready``, ``out_valid``, ``out_data``
      - Clock to output, as a table over the load
-   * - ``scan_en``, ``test_mode``, ``scan_out``
-     - None, since mode func holds them constant
+     - Clock to output
+   * - ``scan_out``
+     - None, since ``test_mode`` is held low
+     - Clock to output
+   * - ``scan_en``, ``test_mode``
+     - None, since the mode holds them constant
+     - None
    * - ``in_data[234:232]``
      - None, since no cell reads them
+     - None
 
 The models carry no derate and no clock uncertainty, so the chip applies its
 own to the macro's arcs. Setup and hold are single values that do not depend on
-the slew at the pin. Each clock-to-output arc holds only the latest arrival of
-its corner, so the chip must allow for the earlier arrivals of the gate
-netlist as hold margin on paths from the macro's outputs. The 2 ns bound on
-``rst_n`` inside the macro is met by the layout and is not in the models. The
-models have no supply pins and no power. Scan shift is not modelled and is
-timed on the gate netlist with the shift constraints.
+the slew at the pin. The arcs count from the ``clk`` pin and include the
+macro's insertion delay, so the chip times them with propagated clocks, as the
+view check does. The 2 ns bound on ``rst_n`` inside the macro is met by the
+layout and is not in the models. The models have no supply pins and no power.
 
 Constraints
 ~~~~~~~~~~~
@@ -415,13 +456,17 @@ Checks
        reads. The wire capacitance of the slow and fast SPEF is 1.12 and 0.88
        times the typical one within 0.002.
    * - Timing models
-     - OpenROAD, in a wrapper module with the LEF
+     - OpenROAD, in a wrapper module with the LEF, the late model read as the
+       corner's maximum library and the early one as its minimum, with
+       propagated clocks
      - The gate netlist at the same corner, with its SPEF and the constraints
-       of mode func without port delays, derates, uncertainty and the bound
-       on ``rst_n``. Setup and hold at every input bit and the latest clock
-       to output at every output bit, at the constraints' loads, agree within
-       3 ps. Every input pin capacitance agrees within 0.5 fF. Every port has
-       its direction, and ``clk`` is a clock pin.
+       of the same mode without port delays, derates, uncertainty and the
+       bound on ``rst_n``. Setup and hold at every input bit and the latest
+       and earliest clock to output at every output bit, at the constraints'
+       loads, agree within 3 ps, and no earliest clock to output of the models
+       lies after the block's. Every input pin capacitance of both models
+       agrees within 0.5 fF. Every port has its direction, and ``clk`` is a
+       clock pin.
    * - Constraints
      - OpenROAD, on the gate netlist with the three SPEFs
      - No command reads a file, and every endpoint is constrained. The worst
@@ -435,10 +480,11 @@ Checks
        the pin layers hold shapes, and TopVia2 and TopMetal2 hold none in any
        datatype.
 
-On the final database of ``route-7``, ``make views`` at d5fa7c4 (inside
-``make signoff THREADS=8``) passed every check. Its figures:
+``make views`` on the final database of ``route-8``, which equals that of
+``route-7`` byte for byte, passed every check at commit 4b5c760 (run
+``views-1``). Its figures hold for both modes unless a row names one.
 
-.. list-table:: Views of ``route-7``
+.. list-table:: Views of release 1.0's layout
    :header-rows: 1
 
    * - Item
@@ -449,7 +495,7 @@ On the final database of ``route-7``, ``make views`` at d5fa7c4 (inside
      - 646.9
      - 577.6
      - 508.3
-   * - ``clk`` pin capacitance in the block (pF), and the model's difference (fF)
+   * - ``clk`` pin capacitance in the block (pF), and the models' difference (fF)
      - 0.0212, +0.04
      - 0.0220, +0.03
      - 0.0231, -0.02
@@ -461,13 +507,26 @@ On the final database of ``route-7``, ``make views`` at d5fa7c4 (inside
      - 0.8
      - 0.8
      - 0.8
-   * - Earliest clock to output before the model's arc, at most (ps)
-     - 58.1
-     - 44.0
-     - 35.6
+   * - Largest model error, earliest clock to output (ps), never after the
+       block's
+     - 0.7
+     - 0.7
+     - 0.7
+   * - Lead of the earliest clock to output over the latest, per bit and
+       edge, mode func (ps)
+     - 43.7 to 64.0
+     - 34.8 to 48.4
+     - 29.3 to 38.9
+   * - The same in mode shift, ``scan_out`` included (ps)
+     - 43.7 to 76.4
+     - 34.8 to 61.7
+     - 29.3 to 48.4
 
-The model repeats the latest clock to output as the earliest, so a hold check
-at the chip on the model is optimistic by up to the last row's figure. The
+Release 1.0 had one model for each corner, for mode func alone, with the
+latest clock to output in place of the earliest. Read as both models of its
+corner, it fails the view check at every corner with 66 misses, one for each
+output bit of mode func, its earliest clock to output up to 58.1 ps (slow),
+44.0 (typical) and 35.6 (fast) after the block's. The
 gate netlist of ``route-7`` has 55,858 cells with 344 ports; the fill and tap
 cells are left out of it and kept in the power netlist (138,984 cells, 346
 ports with the two supplies).

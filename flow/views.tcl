@@ -296,7 +296,7 @@ layout.write(out, options)
     close $stream
     set leads [concat {*}[lmap {port edges} $shifts {dict values $edges}]]
     utl::report [format "Wrote %s and %s, whose %d clock to output tables lead the late ones by %.1f to %.1f ps." \
-      $late $early [llength $leads] [expr {-1000 * max(0, [tcl::mathfunc::max {*}$leads])}] \
+      $late $early [llength $leads] [expr {-1000 * [tcl::mathfunc::max {*}$leads]}] \
       [expr {-1000 * [tcl::mathfunc::min {*}$leads]}]]
   }
 

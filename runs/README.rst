@@ -219,6 +219,16 @@ are estimated from the placement.
      - 0
      - 0
      - 997,869
+   * - ``views-1``
+     - 2026-12-26
+     - 4b5c760
+     - hand-off views of ``route-8``'s final database
+     - 0.149
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 997,869
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -239,7 +249,9 @@ clean runs of ``make signoff`` from an empty build folder; the sign-off
 command of ``route-7`` ran again alone on its database at the same commit,
 after refusing ``--record`` beside ``--release``. ``route-8`` built the
 layout again from a clean checkout, equal to ``route-7``'s byte for byte, and
-ran the release sign-off on it. ``tree-2`` records two
+ran the release sign-off on it. ``views-1`` wrote and checked the hand-off
+views, with the new early and late timing models, on that database, whose
+figures it repeats. ``tree-2`` records two
 trials of the tree stage. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, and ``layout.png`` the final database of
 ``route-7``. ``signoff.csv`` holds the sign-off command's main figures of

@@ -14,6 +14,18 @@ scan, ties, buffering, the clock tree and repair).
 
 ## Targets and results
 
+Release 1.0.1 keeps release 1.0's layout and changes what is handed over
+with it and the bench. The timing models come as a pair for each corner and
+for modes func and shift: a late model with the latest clock to output, for
+the chip's setup analysis, and an early one with the earliest, for its hold
+analysis (release 1.0's single model repeated the latest as the earliest).
+The view check holds both against the block and fails on release 1.0's
+models (`runs/views-1.rst`). The bench has a new run, `ready_reset`, with
+minimum resets while the input is idle and ready, and `make reset_mutants`
+shows that the input stage's enable without its reset terms fails it. No
+RTL, constraint or layout-stage input changed, so a clean `make signoff`
+rebuilds release 1.0's databases.
+
 Release 1.0 is the layout of commit d5fa7c4. Run `route-7` built it by `make
 signoff THREADS=8` in a clean checkout at that commit with an empty build
 folder, and the sign-off command, run again alone on that database at the
@@ -75,10 +87,16 @@ clean `make signoff` that gave SIGNOFF PASS and passed every project check
 script failing on an antenna diode on a clock net until 55442b8); the
 project's checks of power, insertion delay and skew, gated flops, four-state
 reset, scan shift, utilization and TopMetal2; the hand-off views (GDS, LEF
-with antenna areas, netlists with and without supply pins, SPEF and Liberty
-at the slow, typical and fast corners, SDC for both modes), each checked by
-`make views`, which passed on the final database of `route-7`. The pending
-list is empty.
+with antenna areas, netlists with and without supply pins, SPEF at the slow,
+typical and fast corners, a late and an early Liberty model for each corner
+in modes func and shift, SDC for both modes), each checked by `make views`,
+which passed on the final database of release 1.0 (`runs/views-1.rst`); the
+bench run `ready_reset`, and `make reset_mutants`, in which the bench kills
+the input stage's control-gate enable without `!port_rst_n` and without both
+reset terms, and a Yosys proof shows the copy without `!core_rst_n` alone
+equivalent to the RTL (the reset synchronizer holds `port_rst_n` low whenever
+`core_rst_n` is low, and in scan test both follow `rst_n`), so that no test
+can catch that copy. The pending list is empty.
 
 Open:
 
@@ -93,22 +111,15 @@ Open:
   an RTL change, which is not made.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart.
-- A mutant that only removes `!core_rst_n` from the input stage's
-  control-gate enable is equivalent to the RTL, so no test can catch it: the
-  reset synchronizer holds `port_rst_n` low whenever `core_rst_n` is low, and
-  in scan test both follow `rst_n`, so the term adds nothing to the enable.
-  `make reset_mutants` still runs the bench on that copy, which passes both
-  runs, and proves it equivalent with Yosys instead. The copies without
-  `!port_rst_n` and without both fail `ready_reset` at A + 2.
 - The sign-off's DRC ran without the kit's density rules, which the command
   leaves out of a plain block by default, and no metal fill is drawn.
+- The early timing models' clock-to-output tables are the late ones moved by
+  one lead for each bit and edge, so they keep the slope over the load of the
+  latest path; the view check compares the models at the constraints' port
+  loads (10 and 20 fF) alone.
 - The input stage draws 0.73 mW in the quarter-rate run, against 0.08 mW at
   full load, because the testbench drives random data on `in_data` between
   events.
-- The Liberty views repeat the latest clock-to-output as the earliest; the
-  block's earliest lies up to 36 ps before it at the fast corner and 58 ps at
-  the slow one (`route-7`, `out_valid`), so a chip's hold check on the model
-  is that much optimistic; the view check reports it without failing.
 
 ## Using the repository
 
@@ -118,7 +129,7 @@ needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
+| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the reset mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/`; `make eco` repairs the routed database in `ECO_ROUNDS` rounds (2) |
 | `make signoff` | The whole flow, the sign-off command and the project's own checks |
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the clock power split and the power by unit, the share of gated flops, the four-state reset check and the scan shift simulation |
