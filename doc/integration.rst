@@ -482,7 +482,9 @@ Checks
 
 ``make views`` on the final database of ``route-8``, which equals that of
 ``route-7`` byte for byte, passed every check at commit 4b5c760 (run
-``views-1``). Its figures hold for both modes unless a row names one.
+``views-1``), and again inside the clean release run ``route-9`` at 87db7a9,
+whose models equal those of ``views-1`` byte for byte. Its figures hold for
+both modes unless a row names one.
 
 .. list-table:: Views of release 1.0's layout
    :header-rows: 1

@@ -219,6 +219,16 @@ are estimated from the placement.
      - 0
      - 0
      - 997,869
+   * - ``route-9``
+     - 2026-12-26
+     - 87db7a9
+     - clean checkout to GDS; ``make signoff`` with ``--release``
+     - 0.149
+     - 0
+     - 0.024
+     - 0
+     - 0
+     - 997,869
    * - ``views-1``
      - 2026-12-26
      - 4b5c760
@@ -251,7 +261,8 @@ after refusing ``--record`` beside ``--release``. ``route-8`` built the
 layout again from a clean checkout, equal to ``route-7``'s byte for byte, and
 ran the release sign-off on it. ``views-1`` wrote and checked the hand-off
 views, with the new early and late timing models, on that database, whose
-figures it repeats. ``tree-2`` records two
+figures it repeats. ``route-9`` is the clean release run of release 1.0.1,
+whose layout equals ``route-7``'s. ``tree-2`` records two
 trials of the tree stage. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, and ``layout.png`` the final database of
 ``route-7``. ``signoff.csv`` holds the sign-off command's main figures of

@@ -14,17 +14,23 @@ scan, ties, buffering, the clock tree and repair).
 
 ## Targets and results
 
-Release 1.0.1 keeps release 1.0's layout and changes what is handed over
-with it and the bench. The timing models come as a pair for each corner and
+Release 1.0.1 is commit 87db7a9. It keeps release 1.0's layout and changes
+what is handed over with it and the bench. Run `route-9`, `make signoff
+THREADS=8 SIGNOFF_ARGS=--release` in a clean checkout at that commit with an
+empty build folder, rebuilt release 1.0's databases byte for byte and gave
+SIGNOFF PASS with all 19 main figures equal to `runs/signoff.csv`, and every
+project check passed (`runs/route-9.rst`). The timing models come as a pair for each corner and
 for modes func and shift: a late model with the latest clock to output, for
 the chip's setup analysis, and an early one with the earliest, for its hold
 analysis (release 1.0's single model repeated the latest as the earliest).
 The view check holds both against the block and fails on release 1.0's
 models (`runs/views-1.rst`). The bench has a new run, `ready_reset`, with
-minimum resets while the input is idle and ready, and `make reset_mutants`
-shows that the input stage's enable without its reset terms fails it. No
+minimum resets while the input is idle and ready, which the input stage's
+control-gate enable fails without `!port_rst_n` or without both reset terms
+(`make reset_mutants`). No
 RTL, constraint or layout-stage input changed, so a clean `make signoff`
-rebuilds release 1.0's databases.
+rebuilds release 1.0's databases, and the figures below hold for both
+releases.
 
 Release 1.0 is the layout of commit d5fa7c4. Run `route-7` built it by `make
 signoff THREADS=8` in a clean checkout at that commit with an empty build
@@ -90,7 +96,7 @@ reset, scan shift, utilization and TopMetal2; the hand-off views (GDS, LEF
 with antenna areas, netlists with and without supply pins, SPEF at the slow,
 typical and fast corners, a late and an early Liberty model for each corner
 in modes func and shift, SDC for both modes), each checked by `make views`,
-which passed on the final database of release 1.0 (`runs/views-1.rst`); the
+which passed on the final database of release 1.0 (`views-1`, `route-9`); the
 bench run `ready_reset`, and `make reset_mutants`, in which the bench kills
 the input stage's control-gate enable without `!port_rst_n` and without both
 reset terms, and a Yosys proof shows the copy without `!core_rst_n` alone
