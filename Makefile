@@ -124,7 +124,7 @@ check_floorplan: $(BUILD)/place/global.odb
 early: $(BUILD)/place/global.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/global.odb $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
-include mk/verify.mk mk/checks.mk mk/layout_checks.mk mk/views.mk
+include mk/verify.mk mk/checks.mk mk/layout_checks.mk mk/views.mk mk/flood_window.mk
 
 clean:
 	rm -rf $(BUILD)
