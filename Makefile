@@ -96,7 +96,7 @@ $(BUILD)/route/$(DESIGN).odb: $(BUILD)/route/inputs.sha
 ECO_ROUNDS ?= 2
 eco: $(BUILD)/eco/$(DESIGN).odb
 
-$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/eco/inputs.sha: $(BUILD)/route/$(DESIGN).odb flow/eco.tcl flow/eco_procs.tcl $(SETUP) $(SDC) FORCE
 	$(call stamp,ECO_ROUNDS)
 
 $(BUILD)/eco/$(DESIGN).odb: $(BUILD)/eco/inputs.sha

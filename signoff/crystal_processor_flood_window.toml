@@ -1,5 +1,5 @@
 include = "signoff/crystal_processor.limits.toml"
-design = "build/flood_window/source/design.json"
+design = "build/flood_window/design.json"
 
 [files]
 synth = "build/flood_window/synth/crystal_processor.v"
@@ -62,3 +62,9 @@ load_ff = 10
 what = "unread_input"
 names = ["in_data[232]", "in_data[233]", "in_data[234]"]
 reason = "reserved bits of every packet, ignored by the interface manual"
+
+[frozen]
+start = "build/crystal_processor/final/crystal_processor.odb"
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
+except = ["anger_unit.flood_count_reg", "config_unit.registers*.flood_reg"]
+reason = "trial"
