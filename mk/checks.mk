@@ -4,22 +4,29 @@ POWER_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 POWER_SPEF ?=
 GATING_NETLIST ?= $(BUILD)/synth/$(DESIGN).v
 
+# a copy of the sources whose bench and cases replace the repository's, and a
+# chain report for the scan shift in place of the placement's
+BENCH_SOURCE ?=
+SCAN_CHAINS ?=
+SOURCE_OPTION = $(if $(BENCH_SOURCE), --source $(BENCH_SOURCE))
+CHAINS_OPTION = $(if $(SCAN_CHAINS), --chains-report $(SCAN_CHAINS))
+
 .PHONY: power gating xcheck scan_shift cell_growth timing_table
 
 power: $(POWER_NETLIST)
 	$(PYTHON) scripts/power_ratio.py $(POWER_NETLIST) $(if $(POWER_SPEF),--spef $(POWER_SPEF)) \
-	  --work $(BUILD)/power_ratio --threads $(THREADS)
+	  --work $(BUILD)/power_ratio --threads $(THREADS)$(SOURCE_OPTION)
 
 gating: $(GATING_NETLIST)
 	$(PYTHON) scripts/gating_share.py $(GATING_NETLIST)
 
 xcheck:
-	$(PYTHON) scripts/reset_xcheck.py --design $(DESIGN_JSON) --work $(BUILD)/reset_xcheck
+	$(PYTHON) scripts/reset_xcheck.py --design $(DESIGN_JSON) --work $(BUILD)/reset_xcheck$(SOURCE_OPTION)
 
 SCAN_NETLIST ?= $(BUILD)/place/$(DESIGN).odb
 
 scan_shift: $(SCAN_NETLIST)
-	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(BUILD)/scan_shift --threads $(THREADS)
+	$(PYTHON) scripts/scan_shift.py $(SCAN_NETLIST) --work $(BUILD)/scan_shift --threads $(THREADS)$(CHAINS_OPTION)$(SOURCE_OPTION)
 
 # cells and area added from synthesis to the final layout, by class
 cell_growth:
