@@ -63,6 +63,22 @@ proc sinks {net} {
   return $result
 }
 
+# an input port's logic hangs behind its port buffer, and any hold cells before it
+proc port_net {bterm} {
+  set net [$bterm getNet]
+  while {1} {
+    set loads [sinks $net]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^sg13g2_(buf|dlygate)} [[$inst getMaster] getName]]} break
+    set net [[$inst findITerm X] getNet]
+  }
+  if {$net eq [$bterm getNet]} {
+    fail "Port [$bterm getName] has no port buffer."
+  }
+  return $net
+}
+
 # every net touched by the ECO is routed again
 set touched [dict create]
 proc touch {net} {
@@ -101,8 +117,7 @@ foreach leaf $eco_leaves {
       set net_of($key) $net
     }
     port {
-      set net [[$block findBTerm $name] getNet]
-      set net_of($key) $net
+      set net_of($key) [port_net [$block findBTerm $name]]
     }
     new {
       set new_leaf($name) $key
@@ -126,7 +141,7 @@ foreach flop $eco_flops {
   [$inst findITerm Q] connect $q_net
   touch $q_net
   set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-  set tie_net [odb::dbNet_create $block ${name}_tie]
+  set tie_net [odb::dbNet_create $block ${name}_tie_net]
   [$tie findITerm L_HI] connect $tie_net
   [$inst findITerm RESET_B] connect $tie_net
   lappend added $inst $tie

@@ -67,4 +67,4 @@ reason = "reserved bits of every packet, ignored by the interface manual"
 start = "build/crystal_processor/final/crystal_processor.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["anger_unit.flood_count_reg", "config_unit.registers*.flood_reg"]
-reason = "trial"
+reason = "the ECO adds five flops, which join the clock tree as sinks of existing leaves; nothing else of the tree may change"
