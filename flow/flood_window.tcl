@@ -594,6 +594,36 @@ utl::report "Routing [dict size $nets] nets again, [dict size $touched] of them 
 global_route -end_incremental
 detailed_route -output_drc $build/edit/drc.rpt -verbose 1
 
+# the clock tree's cells are held in place, so that the legalization of the repair
+# rounds that follow moves none of them; in a trial they shifted by up to 4 um
+proc clock_tree_cells {} {
+  global block
+  set nets [list [[$block findBTerm clk] getNet]]
+  set cells {}
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [sinks $net] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate)} $master]} {
+        lappend nets [[$inst findITerm X] getNet]
+      } elseif {[regexp {^sg13g2_s?lgcp} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } else {
+        continue
+      }
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+set tree_cells [clock_tree_cells]
+foreach inst $tree_cells {
+  $inst setPlacementStatus FIRM
+}
+utl::report "Held [llength $tree_cells] clock tree cells in place."
+
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
