@@ -119,6 +119,13 @@ foreach leaf $eco_leaves {
     port {
       set net_of($key) [port_net [$block findBTerm $name]]
     }
+    net {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        fail "No net $name in the database."
+      }
+      set net_of($key) $net
+    }
     new {
       set new_leaf($name) $key
     }

@@ -70,8 +70,9 @@ $(FW_BUILD)/edit/inputs.sha: $(BUILD)/final/$(DESIGN).gds $(BUILD)/synth/$(DESIG
     scripts/eco_cones.py flow/flood_window.tcl flow/eco_procs.tcl $(SETUP) $(SDC) FORCE
 	$(stamp)
 
-# the flops and nets whose function the patch changes, besides the new flops
-FW_CHANGED := --flop anger_unit.increment_valid_reg --net 'response_data[31]'
+# the flops and nets whose function the patch changes, besides the new flops, and
+# the core reset, where the cones end, so that the reset select is not copied
+FW_CHANGED := --flop anger_unit.increment_valid_reg --net 'response_data[31]' --stop anger_unit.core_rst_n
 
 $(FW_BUILD)/edit/$(DESIGN).odb: $(FW_BUILD)/edit/inputs.sha
 	$(PYTHON) scripts/eco_cones.py --old $(BUILD)/synth/$(DESIGN).v --new $(FW_BUILD)/synth/$(DESIGN).v \

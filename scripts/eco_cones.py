@@ -127,7 +127,7 @@ def read_netlist(path, directions):
     return cells, drivers
 
 
-def cone(net, cells, drivers, directions, members, leaves):
+def cone(net, cells, drivers, directions, members, leaves, stops):
     """Collects the combinational cells that drive net, and the nets where the cone ends."""
     stack = [net]
     seen = set()
@@ -136,6 +136,9 @@ def cone(net, cells, drivers, directions, members, leaves):
         if current in seen:
             continue
         seen.add(current)
+        if current in stops and current != net:
+            leaves[current] = ('net', current)
+            continue
         driver = drivers.get(current)
         if driver is None:
             raise Failure(f'net {current} has no driver')
@@ -160,6 +163,8 @@ def main():
     parser.add_argument('--liberty', action='append', required=True)
     parser.add_argument('--flop', action='append', default=[], help='a flop whose next state changed')
     parser.add_argument('--net', action='append', default=[], help='a net whose function changed')
+    parser.add_argument('--stop', action='append', default=[],
+                        help='a net of both netlists where the cones end, taken from the database by name')
     parser.add_argument('--prefix', default='flood_window.')
     parser.add_argument('--out', required=True)
     parser.add_argument('--report', required=True)
@@ -176,6 +181,10 @@ def main():
     added_flops = sorted(new_flops - old_flops)
     args.flop = [database_name(flop, old_flops) for flop in args.flop]
     args.net = [database_name(net, new_drivers) for net in args.net]
+    stops = {database_name(net, new_drivers) for net in args.stop}
+    for net in stops:
+        if net not in new_drivers:
+            raise Failure(f'stop net {net} is not in the new netlist')
     for flop in args.flop:
         if flop not in old_flops:
             raise Failure(f'changed flop {flop} is not a flop of the old netlist')
@@ -192,10 +201,10 @@ def main():
         if net is None:
             raise Failure(f'{flop} has no D connection')
         roots.append(('flop', flop, net))
-        cone(net, new_cells, new_drivers, directions, members, leaves)
+        cone(net, new_cells, new_drivers, directions, members, leaves, stops)
     for net in args.net:
         roots.append(('net', net, net))
-        cone(net, new_cells, new_drivers, directions, members, leaves)
+        cone(net, new_cells, new_drivers, directions, members, leaves, stops)
 
     # the cone's nets get the prefix, except the changed nets, which keep their names
     # and move to the new driver
