@@ -63,8 +63,33 @@ what = "unread_input"
 names = ["in_data[232]", "in_data[233]", "in_data[234]"]
 reason = "reserved bits of every packet, ignored by the interface manual"
 
+# release 1.1 is an ECO of release 1.0's final database, whose ports, pins, outline
+# and clock tree it keeps; the five new flops are the only new sinks of the tree
 [frozen]
 start = "build/crystal_processor/final/crystal_processor.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 except = ["anger_unit.flood_count_reg", "config_unit.registers*.flood_reg"]
 reason = "the ECO adds five flops, which join the clock tree as sinks of existing leaves; nothing else of the tree may change"
+
+# bounds on the ECO's changes, set from the trial run flood-1 (cells added 289,
+# removed 28, resized 132, moved 397, nets rerouted 2,740) with a quarter more
+# for the repair rounds' spread
+[[goal]]
+figure = "cells_added"
+max = 360
+
+[[goal]]
+figure = "cells_removed"
+max = 40
+
+[[goal]]
+figure = "cells_resized"
+max = 170
+
+[[goal]]
+figure = "cells_moved"
+max = 500
+
+[[goal]]
+figure = "nets_rerouted"
+max = 3400
