@@ -309,3 +309,65 @@ the routed and final layouts of one flow run at commit 21ad67c.
        share one gate and its clock path.
      - Hold at the fast corner in mode ``shift`` in the sign-off timing, and
        ``scripts/scan_shift.py`` on the final netlist.
+
+Findings on release 1.1
+-----------------------
+
+The plan of release 1.1, the flood energy gate made as a functional ECO on
+release 1.0's final layout, was reviewed in the same way. The gate's function
+is given in the specification, section Release 1.1, and the findings concern
+the ECO. The review of the plan numbers them 14 to 16; here they follow the
+rows above as 24 to 26.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 24
+     - The ECO destroys the wires of the nets it touches and runs the
+       detailed router on release 1.0's layout. Every net at an SRAM or port
+       pin is rerouted with them, because the router cannot read back its own
+       off-grid jogs there (3,112 nets in run ``antenna-1``). A goal on
+       rerouted nets set from the touched nets alone fails, and the SRAM read
+       nets, the tightest paths of the block (+0.149 ns at the sign-off of
+       ``route-7``), move without repair.
+     - serious
+     - The ECO starts from the final database and routes as the repair
+       rounds do. Setup and hold are repaired on everything that the
+       rerouting moved, and the ECO's goals are set from a trial.
+     - The trial ECO run ``flood-1`` on release 1.0's final database, with
+       the count of rerouted nets and setup and hold before and after,
+       recorded before the goals are written.
+   * - 25
+     - A new flop hung on its bank gate's output net is clocked about 1.1 ns
+       ahead of its bank, since that net is the root of the gate's own tree.
+       Release 1.0's sinks arrive between 1.932 and 2.406 ns at the slow
+       corner (``route-7``), so such a sink would take the skew past the
+       0.6 ns limit. An early clock on the decision bit takes hold
+       margin from its path into ``increment_valid``, and release 1.0's worst
+       hold at the fast corner is +0.024 ns (``route-7``). A leaf net that
+       already drives eight sinks would exceed the kit's fanout limit of 8
+       with the new flop.
+     - moderate
+     - Each new flop goes on the nearest leaf net of its bank's tree that
+       drives fewer than eight sinks, or on a new leaf buffer.
+     - ``make clock_check`` on the ECO'd layout (insertion delay and skew at
+       every corner), and the sign-off's fanout, slew and hold on the new
+       sinks, in run ``flood-2``.
+   * - 26
+     - Chains 0 to 3 hold 853 scan flops and chains 4 to 7 hold 852
+       (``route-7``). Five new flops put into their nearest chains can leave
+       two chains two flops apart, and the scan shift check would compare the
+       traced chains with the placement stage's chain report, which lists
+       release 1.0's lengths.
+     - minor
+     - The chains are chosen for balance first, one new flop to each of
+       chains 4 to 7 and the fifth to the nearest chain, and the ECO writes
+       its own chain report.
+     - ``make scan_shift`` on the ECO'd netlist against the ECO's chain
+       report, every chain within one flop, in run ``flood-2``.

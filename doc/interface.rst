@@ -353,6 +353,11 @@ read as 0.
      - DOI threshold
      - 0x80
      - A peak mantissa at or above it selects DOI class 1
+   * - 0
+     - 31
+     - flood window
+     - 0
+     - Release 1.1 on. When 1, the block's flood map counts only events inside the window
    * - 1
      - 15:0
      - window low
@@ -365,7 +370,8 @@ read as 0.
      - Highest event energy inside the window
 
 With the reset values no event is split, since no 12-bit energy lies above
-0xFFF.
+0xFFF. In release 1.0 bit 31 of register 0 is not implemented, so it is
+ignored on a write and reads as 0.
 
 Memories
 --------
@@ -395,6 +401,19 @@ A flood map word w = {Y bin (5 bits), X bin bits 4:2} holds four 16-bit
 counters. The counter of X bin x is at bits 16(x mod 4)+15:16(x mod 4).
 Counters stop at 0xFFFF.
 
+An event adds one to the counter of its X and Y bins (specification, section
+Anger position and flood map) in its block's flood map when its energy E is
+above zero and either condition below holds:
+
+* the block's flood window bit is 0,
+* the bit is 1 and the event's window flag is 1 (window low <= E <= window
+  high, with E the whole event's energy for single-crystal and two-crystal
+  events alike).
+
+With the bit at 0 every event with E above zero is counted, as in release
+1.0. With the bit at 1 and window low above window high no event is counted.
+The bit changes no record.
+
 Ordering
 --------
 
@@ -421,6 +440,10 @@ value written by the last earlier write to that address. A flood clear takes
      - The event uses the new contents
    * - Register write, then event
      - The event uses the new value
+   * - Register 0 or 1 write of a block, then events of that block
+     - Each event after the write is counted in the flood map or not by the
+       flood window bit and window as written. Events ahead of it are counted by
+       the old values
    * - Write then read of one address
      - The read returns the written value
    * - Packet with an unknown type or operation between events

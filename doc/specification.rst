@@ -12,7 +12,8 @@ The block is one flat hardened macro in IHP SG13G2, clocked at 140 MHz
 (7.14 ns), with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports, packet
 and beat formats, registers and ordering rules are in the interface manual.
 This document defines the arithmetic, the pipeline, the memories, clocking,
-reset, the floorplan and the power grid.
+reset, the floorplan and the power grid, and the flood energy gate of release
+1.1 with the ECO that adds it to release 1.0's layout.
 
 Event processing
 ----------------
@@ -99,7 +100,9 @@ For every event with E above zero, the Anger numerators are
 NX = sum of e[c] (c mod 4) and NY = sum of e[c] (c / 4). The X bin is
 min(31, floor(32 NX / (3 E))), and the Y bin likewise from NY. Both use the
 whole event, also for a two-crystal event. The event increments counter
-(X, Y) of its block's flood map, which stops at 0xFFFF.
+(X, Y) of its block's flood map, which stops at 0xFFFF. From release 1.1 on,
+a block whose flood window bit is 1 counts only events with a window flag of 1
+(section Flood energy gate).
 
 Pipeline
 --------
@@ -151,7 +154,7 @@ Latency counts from the edge of the input transfer to the edge after which
      - Sum, peak, mantissas, local peaks and second peak, DOI class, scatter split and sub-event normalization
    * - Anger unit
      - ``anger_unit``
-     - Row terms, numerators and two iterative radix-4 dividers, one event every third cycle
+     - Row terms, numerators and two iterative radix-4 dividers, one event every third cycle, and the flood energy gate from release 1.1 on
    * - Event queue
      - ``event_queue``
      - Two entries between the front end and the engine
@@ -505,3 +508,101 @@ wrappers' pin and control gates and 467 at early leaves (51
 included). The late arrivals at the slow corner span 2.136 to 2.444 ns (skew
 0.307 ns) at the tree stage, and 1.932 to 2.406 ns (skew 0.474 ns) on the
 final layout with its SPEF.
+
+Release 1.1
+-----------
+
+Release 1.1 adds the flood energy gate, one bit per block in register 0 that
+restricts the block's flood map to events inside its energy window. The bit
+and the counting rule are given in the interface manual, sections Registers
+and Memories. Records, latency and throughput are those of release 1.0.
+
+Flood energy gate
+~~~~~~~~~~~~~~~~~
+
+The Anger unit decides whether an event is counted at the edge where its
+dividers load the event (``numerator_valid`` high), and takes the decision
+from registers only:
+
+* the event energy E, held in ``row_total``,
+* the block's ``window_low`` and ``window_high``, selected by ``row_block``,
+* the block's ``flood_window`` bit.
+
+The event is counted when ``flood_window`` is 0, or when
+``window_low`` <= E <= ``window_high``. This is the comparison that gives the
+record's window flag (section Energy window), on the same energy and the same
+registers, since a configuration packet runs only with the datapath drained.
+Zero-sum events do not reach the Anger unit and are not counted whatever the
+bit.
+
+The decision is stored in ``flood_count``, which loads with the divider's
+``block`` register and travels with it through the division. It qualifies the
+increment at its source register, where ``increment_valid`` is set at the end
+of ``step`` 3 only when ``flood_count`` is 1. The block and bin registers of
+the increment still load, and the event still takes the dividers for its three
+cycles, but the flood unit sees no increment. No logic level is added on the
+increment wires that run from the Anger unit to the flood channels. The
+control gate of the Anger unit keeps its enable terms, because
+``increment_valid`` can still rise only while ``step`` is 3.
+
+The new logic is a 4:1 select of the window registers, two 16-bit comparisons
+and a few gates, about 150 cells. A register read of register 0 returns the
+block's bit in bit 31.
+
+.. list-table:: Flops of the flood energy gate
+   :header-rows: 1
+
+   * - Flops
+     - Module
+     - Clock gate
+     - Reset
+   * - ``registers[b].flood``, one for each block b
+     - ``config_unit``
+     - ``registers[b].threshold_gate``, the register-0 gate of the block
+     - 0
+   * - ``flood_count``
+     - ``anger_unit``
+     - ``divider_gate``
+     - none, loaded with each event
+
+ECO of release 1.0's layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is made as a functional ECO on the final database of release 1.0,
+after both repair rounds and fill, and the layout is not placed again.
+Release 1.0's RTL, bench and constraints are unchanged, and its flow gives the
+same databases, so release 1.0 still rebuilds byte for byte. The RTL change is
+a patch that make applies to a copy of the design, and a full synthesis of the
+patched copy is the reference for equivalence. The ECO runs in this order:
+
+#. The new cells are inserted, with every existing instance, pin and net that
+   they connect to found by query. They are the logic cones, in the patched
+   synthesis, of the five new flops, of the next state of
+   ``increment_valid`` and of ``response_data[31]``, the read-back bit, which
+   end at flops, SRAM pins, ports behind their port buffers and the core
+   reset net. The old drivers of the two changed signals, and the cells that
+   only they fed, are removed.
+#. They are placed in free sites next to their fan-in and fan-out. Only filler
+   cells are removed to make room.
+#. The clock pin of each new flop goes on the nearest leaf net of its bank's
+   clock tree that drives fewer than eight sinks, or on a new leaf buffer
+   beside an existing one. It is never connected to the gate's output net,
+   which is the root of the gate's own tree and would clock the flop about
+   1.1 ns ahead of its bank.
+#. The five new flops become scan flops. In release 1.0 chains 0 to 3 hold
+   853 flops and chains 4 to 7 hold 852 (run ``route-7``), so one new flop
+   goes to each of chains 4 to 7 and the fifth to the nearest chain, which
+   keeps every chain within one flop of the others. The ECO writes its own
+   chain report, and the scan shift check traces the chains against it.
+#. The cells of the clock tree are held in place for the rest of the ECO.
+#. The touched nets are routed and repaired as in the repair rounds of the
+   layout flow. Every net at an SRAM or port pin is rerouted with them,
+   because the router cannot read back its own off-grid jogs at those pins
+   (DRT-1010). These are about 3,100 nets (3,112 in run ``antenna-1``), the
+   SRAM read nets among them, so setup and hold are repaired on everything
+   that the rerouting moved, not only on the new logic.
+#. Filler cells are placed again and the GDS is written.
+
+The ECO'd layout has its own sign-off configuration with the block's limits.
+Its goals on the cells added and the nets rerouted are set from a trial of
+the ECO on release 1.0's final database.

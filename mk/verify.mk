@@ -23,10 +23,11 @@ verify:
 
 # layout picture of a stage's database, for runs/
 PICTURE_STAGE ?= place
+PICTURE_OUT ?= runs/layout.png
 picture:
 	ODB=$(BUILD)/$(PICTURE_STAGE)/$(DESIGN).odb OUT=$(BUILD)/$(PICTURE_STAGE)/boxes.txt \
 	  $(OPENROAD) scripts/layout_boxes.tcl
-	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE)/boxes.txt runs/layout.png
+	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE)/boxes.txt $(PICTURE_OUT)
 
 # full sign-off from a clean build: release 1.0's layout to GDS and the ECO of
 # release 1.1 on it, the command on both, and the project's own checks of what

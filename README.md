@@ -135,9 +135,13 @@ needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the reset mutants, the model's unit tests, the flow through global placement with its checks, the early sign-off and the floorplan check |
+| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the reset mutants, the model's unit tests, the same for the flood window copy with its own mutants, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/`; `make eco` repairs the routed database in `ECO_ROUNDS` rounds (2) |
-| `make signoff` | The whole flow, the sign-off command and the project's own checks |
+| `make signoff` | The whole flow of release 1.0 and the flood window ECO on it, the sign-off command on both layouts and the project's own checks of both |
+| `make flood_window_source`, `make flood_window_synth` | Applies `eco/flood_window.patch` to a copy of the design in `build/flood_window/source/` (fails unless it applies exactly), regenerates its cases and writes `build/flood_window/design.json` for the sign-off; a full synthesis of the patched RTL |
+| `make flood_window_edit`, `make flood_window_eco`, `make flood_window_finish` | The ECO on release 1.0's final database: the edit (`flow/flood_window.tcl`, with the cones from `scripts/eco_cones.py`), the two repair rounds of `flow/eco.tcl`, and the finish, under `build/flood_window/` |
+| `make flood_window_bench`, `make flood_window_verify`, `make flood_window_model_test`, `make flood_mutants` | Sign-off of lock, design and bench (and coverage and mutants) of the patched copy, its model's unit tests, and 14 named mutants of the new logic, each of which the patched bench must kill |
+| `make flood_window_checks` | The project's checks of the ECO'd layout: four-state reset, gated flops, power ratios, scan shift against the ECO's chain report, insertion delay and skew, utilization and layers, cell growth and every view |
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the clock power split and the power by unit, the share of gated flops, the four-state reset check and the scan shift simulation |
 | `make timing_table`, `make cell_growth` | Setup and hold by mode and corner of a routed database, and the cells added from synthesis to the final layout by class |
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
