@@ -5,7 +5,6 @@ equivalent."""
 import argparse
 import concurrent.futures
 import json
-import os
 import re
 import shutil
 import subprocess
@@ -13,8 +12,9 @@ import sys
 import time
 from pathlib import Path
 
+from mutant_bench import MACRO, Failure, build, run_bench, sram_kit
+
 ROOT = Path(__file__).resolve().parent.parent
-MACRO = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 TARGET = "rtl/input_stage.sv"
 ENABLE = re.compile(r"assign\s+control_load\s*=[^;]*;")
 PROPERTY = re.compile(r"\n[ \t]*control_hold\s*:\s*assert\s+property\b[^;]*;")
@@ -26,7 +26,6 @@ MUTANTS = {
     "core": (["!core_rst_n"], "equivalent"),
     "both": (["!port_rst_n", "!core_rst_n"], "killed"),
 }
-RUN_SECONDS = 60
 PROOF_SECONDS = 300
 PROVED_MODULES = ("reset_sync", "input_stage", "clock_gate")
 MODULE = re.compile(r"^\s*module\s+(\w+)", re.MULTILINE)
@@ -37,10 +36,6 @@ SHOWN = ["in_rst_n", "in_test_mode", "in_scan_en", "in_in_valid", "in_reset_sync
          "in_reset_synchronizer.second_stage.q", "in_reset_synchronizer.third_stage.q",
          "in_input_stage.packet_valid.q", "in_input_stage.in_ready.q", "gold_input_stage.control_load",
          "gate_input_stage.control_load"]
-
-
-class Failure(Exception):
-    pass
 
 
 def drop_term(statement, term):
@@ -85,41 +80,6 @@ def copy_sources(design, work, terms):
     if terms and statement is None:
         raise Failure(f"{TARGET} is not among the design's files")
     return sources, statement
-
-
-def sram_kit():
-    return Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref" / "sg13g2_sram"
-
-
-def kit_models():
-    pdk = sram_kit() / "verilog"
-    models = [ROOT / "tests" / "clock_gate_cells.v", pdk / f"{MACRO}.v",
-              pdk / "RM_IHPSG13_1P_core_behavioral_bm_bist.v"]
-    missing = [str(path) for path in models if not path.is_file()]
-    if missing:
-        raise Failure(f"missing cell models: {' '.join(missing)}")
-    return models
-
-
-# no --assert: only the bench's own checks decide
-def build(design, work, sources, jobs):
-    bench = design["bench"]
-    testbench = [ROOT / name for name in bench["files"]]
-    missing = [str(path) for path in testbench if not path.is_file()]
-    if missing:
-        raise Failure(f"missing bench files: {' '.join(missing)}")
-    command = ["verilator", "--binary", "--timing", "-j", str(jobs), "--timescale", bench.get("timescale", "1ns/1ps"),
-               "-Wno-fatal", "-Wno-lint", "-Wno-style", "-DFUNCTIONAL", "--top-module", bench["top"],
-               "-Mdir", str(work / "obj")]
-    command += [str(path) for path in sources + kit_models() + testbench]
-    log = work / "verilator.log"
-    with open(log, "w") as stream:
-        result = subprocess.run(command, cwd=ROOT, stdout=stream, stderr=subprocess.STDOUT)
-    binary = work / "obj" / f"V{bench['top']}"
-    if result.returncode != 0 or not binary.is_file():
-        tail = log.read_text(errors="replace").splitlines()[-10:]
-        raise Failure(f"Verilator exited with {result.returncode}, see {log}:\n" + "\n".join(tail))
-    return binary
 
 
 def read_design(top, sources, cells, macro_view, name):
@@ -174,37 +134,6 @@ def prove(design, work, gold, gate):
     output = (result.stdout + result.stderr + text).splitlines()
     errors = [line for line in output if "ERROR" in line or line.startswith("error:")] or output[-1:]
     return False, f"yosys exited with {result.returncode}, no verdict: {errors[0] if errors else 'no output'}"
-
-
-def run_bench(binary, work, plusargs, name):
-    log = work / f"{name}.log"
-    started = time.time()
-    try:
-        result = subprocess.run([str(binary), *plusargs], cwd=ROOT, capture_output=True, text=True,
-                                timeout=RUN_SECONDS)
-    except subprocess.TimeoutExpired as error:
-        output = error.stdout or ""
-        log.write_text(output.decode(errors="replace") if isinstance(output, bytes) else output)
-        return False, f"timeout after {RUN_SECONDS} s", time.time() - started
-    output = result.stdout + result.stderr
-    log.write_text(output)
-    lines = output.splitlines()
-
-    # verilator's own closing report starts with "- "
-    printed = [line for line in lines if not line.startswith("- ")]
-    last = printed[-1] if printed else ""
-    errors = [line for line in lines if "BENCH FAIL" in line or "%Error" in line or "Assertion failed" in line]
-    if result.returncode == 0 and last == "BENCH PASS" and not errors:
-        return True, "BENCH PASS", time.time() - started
-    reason = f"exit {result.returncode}"
-    if "BENCH FAIL" in output:
-        index = next(i for i, line in enumerate(lines) if "BENCH FAIL" in line)
-        reason = lines[max(0, index - 2)]
-    elif errors:
-        reason = errors[0]
-    elif last:
-        reason = f"exit {result.returncode}, last line '{last}'"
-    return False, reason, time.time() - started
 
 
 def main():
@@ -262,7 +191,7 @@ def main():
 
     def prepare(name):
         copies, statement = copy_sources(design, work / name, variants[name])
-        return build(design, work / name, copies, jobs), copies, statement
+        return build(design, ROOT, work / name, copies, jobs), copies, statement
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=workers) as pool:
         futures = {name: pool.submit(prepare, name) for name in variants}
@@ -283,7 +212,7 @@ def main():
     results = {}
     proofs = {}
     with concurrent.futures.ThreadPoolExecutor(max_workers=args.threads) as pool:
-        futures = {(variant, run): pool.submit(run_bench, binaries[variant], work / variant, plusargs, run)
+        futures = {(variant, run): pool.submit(run_bench, binaries[variant], ROOT, work / variant, plusargs, run)
                    for variant in variants for run, plusargs in runs.items()}
         proving = {name: pool.submit(prove, design, work / name, sources["unmutated"], sources[name])
                    for name in equivalent}
