@@ -19,9 +19,9 @@ def kit_models():
     return liberty, sram
 
 
-def netlist_models(work, netlist):
+def netlist_models(work, netlist, source=ROOT):
     liberty, sram = kit_models()
-    own_models = need(ROOT / "tests" / "clock_gate_cells.v", "clock gate models")
+    own_models = need(Path(source) / "tests" / "clock_gate_cells.v", "clock gate models")
     models = cell_models(work, liberty, own_models)
     modelled = module_names(models) | module_names(own_models) | {MACRO}
     missing = sorted(cell_types(netlist) - modelled - {DESIGN})

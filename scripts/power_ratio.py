@@ -107,8 +107,9 @@ def build(work, sources, threads):
     return binary
 
 
-def simulate(binary, name, log, extra=()):
-    output = run([str(binary), f"+test={name}", *extra, f"+period_ns={PERIOD_NS}"], log)
+def simulate(binary, name, log, extra=(), source=ROOT):
+    # the bench reads its cases from tests/cases below the folder it runs in
+    output = run([str(binary), f"+test={name}", *extra, f"+period_ns={PERIOD_NS}"], log, cwd=source)
     return output
 
 
@@ -287,11 +288,14 @@ def main():
     parser.add_argument("--mix-tolerance", type=float, default=0.03,
                         help="largest difference of the two-crystal shares of the two windows")
     parser.add_argument("--min-annotated", type=float, default=0.95, help="share of pins the trace must annotate")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="folder with the bench, its cases and the clock gate models (default: this repository)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     started = time.time()
     work = Path(args.work).resolve()
+    source = Path(args.source).resolve()
     work.mkdir(parents=True, exist_ok=True)
     pdk = Path(os.environ.get("PDK_ROOT", "/opt/pdk")) / "ihp-sg13g2" / "libs.ref"
 
@@ -302,17 +306,19 @@ def main():
         netlist = need(Path(args.netlist).absolute(), "netlist")
         spef = need(Path(args.spef).absolute(), "SPEF") if args.spef else None
         liberty = need(pdk / "sg13g2_stdcell" / "lib" / "sg13g2_stdcell_typ_1p20V_25C.lib", "Liberty")
-        own_models = need(ROOT / "tests" / "clock_gate_cells.v", "clock gate models")
+        own_models = need(source / "tests" / "clock_gate_cells.v", "clock gate models")
         sram = [need(pdk / "sg13g2_sram" / "verilog" / f"{MACRO}.v", "SRAM model"),
                 need(pdk / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v", "SRAM core model")]
-        bench = need(ROOT / "tb" / f"{DESIGN}_tb.sv", "bench")
-        wrapper = need(ROOT / "tests" / "power_trace.sv", "trace wrapper")
+        bench = need(source / "tb" / f"{DESIGN}_tb.sv", "bench")
+        wrapper = need(source / "tests" / "power_trace.sv", "trace wrapper")
         need(ROOT / "constraints" / f"{DESIGN}.sdc", "constraints")
         for name in RUNS:
-            need(ROOT / "tests" / "cases" / f"{name}.in.hex", "bench case")
+            need(source / "tests" / "cases" / f"{name}.in.hex", "bench case")
 
         print(f"netlist: {netlist}")
         print(f"parasitics: {spef if spef else 'none, pin loads only'}")
+        if source != ROOT:
+            print(f"bench and cases: {source}")
 
         # models and simulator
         models = cell_models(work, liberty, own_models)
@@ -326,13 +332,13 @@ def main():
         traces = {}
         spans = {}
         for name in RUNS:
-            output = simulate(binary, name, work / f"{name}.log")
+            output = simulate(binary, name, work / f"{name}.log", source=source)
             span = spans[name] = windows(name, output)
             print(f"{name} window: {span['text']}")
             vcd = work / f"{name}.vcd"
             output = simulate(binary, name, work / f"{name}.trace.log",
                               (f"+trace_file={vcd}", f"+trace_from_ns={span['start']:.3f}",
-                               f"+trace_to_ns={span['end']:.3f}"))
+                               f"+trace_to_ns={span['end']:.3f}"), source)
             if "power_trace: trace closed" not in output or not vcd.is_file():
                 raise Failure(f"run {name} wrote no trace")
             drop_real_changes(vcd)

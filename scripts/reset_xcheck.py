@@ -29,7 +29,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--design", default=str(ROOT / "design.json"), help="design.json naming the RTL")
     parser.add_argument("--work", default=str(ROOT / "build" / DESIGN / "reset_xcheck"))
-    parser.add_argument("--cases", default=str(ROOT / "tests" / "cases" / "directed.in.hex"), help="packets to send")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="folder with the bench and its cases (default: this repository)")
+    parser.add_argument("--cases", help="packets to send (default: the directed case of the source folder)")
     parser.add_argument("--packets", type=int, help="send only the first packets of the file")
     args = parser.parse_args()
 
@@ -41,19 +43,23 @@ def main():
             print(f"FAIL {tool} is not on PATH")
             return 1
 
+    source = Path(args.source).resolve()
+    cases = Path(args.cases or source / "tests" / "cases" / "directed.in.hex")
     design_file = Path(args.design).resolve()
     design = json.loads(design_file.read_text())
     rtl = [design_file.parent / name for name in design["files"]]
-    bench = ROOT / "tests" / "reset_xcheck_tb.sv"
+    bench = source / "tests" / "reset_xcheck_tb.sv"
     models = [pdk / "sg13g2_sram" / "verilog" / f"{MACRO}.v",
               pdk / "sg13g2_sram" / "verilog" / "RM_IHPSG13_1P_core_behavioral_bm_bist.v",
               pdk / "sg13g2_stdcell" / "verilog" / "sg13g2_stdcell.v",
               pdk / "sg13g2_stdcell" / "verilog" / "sg13g2_udp.v"]
-    missing = [str(path) for path in rtl + [bench, Path(args.cases)] + models if not Path(path).is_file()]
+    missing = [str(path) for path in rtl + [bench, cases] + models if not Path(path).is_file()]
     if missing:
         print(f"FAIL missing files: {' '.join(missing)}")
         return 1
     print(f"design: {design_file}, {len(rtl)} RTL files")
+    if source != ROOT:
+        print(f"bench: {bench}, cases: {cases}")
 
     # the RTL as written, else as Yosys writes it back after reading it
     simulation = work / "reset_xcheck.vvp"
@@ -86,7 +92,7 @@ def main():
             return 1
 
     # four-state run from an unknown start
-    plusargs = [f"+cases={Path(args.cases).resolve()}"]
+    plusargs = [f"+cases={cases.resolve()}"]
     if args.packets:
         plusargs.append(f"+packets={args.packets}")
     result = subprocess.run(["vvp", "-n", str(simulation), *plusargs], cwd=ROOT, capture_output=True, text=True)

@@ -147,11 +147,14 @@ def main():
                         help="flow report whose chain lengths must agree with the netlist, or none")
     parser.add_argument("--length", type=lengths_override, action="append", default=[], metavar="CHAIN=FLOPS",
                         help="shift chain CHAIN against this length instead of the traced one")
+    parser.add_argument("--source", default=str(ROOT),
+                        help="folder with the shift bench and the clock gate models (default: this repository)")
     parser.add_argument("--threads", type=int, default=4)
     args = parser.parse_args()
 
     started = time.time()
     work = Path(args.work).resolve()
+    bench_source = Path(args.source).resolve()
     work.mkdir(parents=True, exist_ok=True)
 
     try:
@@ -159,12 +162,14 @@ def main():
             if shutil.which(tool) is None:
                 raise Failure(f"{tool} is not on PATH")
         source = need(Path(args.netlist).absolute(), "netlist")
-        bench = need(ROOT / "tests" / f"{TOP}.sv", "bench")
+        bench = need(bench_source / "tests" / f"{TOP}.sv", "bench")
         if source.suffix == ".odb":
             netlist = odb_netlist(source, work / f"{DESIGN}.v", work / "write_verilog.log")
         else:
             netlist = source
         print(f"netlist: {source}")
+        if bench_source != ROOT:
+            print(f"bench: {bench}")
 
         # chains traced in the netlist
         design = Netlist(netlist)
@@ -200,7 +205,7 @@ def main():
             shifted[index] = length
 
         # simulator
-        sources = netlist_models(work, netlist) + [netlist, bench]
+        sources = netlist_models(work, netlist, bench_source) + [netlist, bench]
         binary = build(work, TOP, sources, args.threads)
 
         # shift
