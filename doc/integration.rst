@@ -10,6 +10,21 @@ are in the interface manual. Figures of the layout are from run ``route-7``,
 the clean build of release 1.0 at commit d5fa7c4, unless a figure names
 another run.
 
+Release 1.1
+-----------
+
+Release 1.1 adds the flood window bit, bit 31 of each block's register 0
+(interface manual, sections Registers and Memories). It is an ECO of release
+1.0's layout: ports, pins, pin order, outline and the clock tree's cells are
+those of release 1.0, as the sign-off's frozen check of run ``flood-2``
+shows, and the chip needs no change beyond the register bit. Its views are
+written by ``make views`` with the flood window build into
+``build/flood_window/views/``, with the same names and the same checks as
+release 1.0's (all passed in ``flood-2``). Its clock arrivals at the slow
+corner run from 1.950 to 2.413 ns (skew 0.463 ns), at the typical corner from
+1.280 to 1.589 ns, and at the fast corner from 0.874 to 1.108 ns. The chains
+hold 853 flops, chain 1 854. The figures below are release 1.0's.
+
 Outline and pins
 ----------------
 

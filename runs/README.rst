@@ -249,6 +249,16 @@ are estimated from the placement.
      - n/a
      - 0
      - 1,003,029
+   * - ``flood-2``
+     - 2026-12-27
+     - f2f0367, sign-off at 5f392eb
+     - flood window ECO on release 1.0's final database, to GDS; sign-off with ``--record``
+     - 0.196
+     - 0
+     - 0.042
+     - n/a
+     - 0
+     - 1,003,017
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -274,8 +284,9 @@ views, with the new early and late timing models, on that database, whose
 figures it repeats. ``route-9`` is the clean release run of release 1.0.1,
 whose layout equals ``route-7``'s. ``flood-1`` is the trial of the flood
 window ECO of release 1.1 on that layout, with the sign-off command's figures
-before the ECO's goals were written; the ECO reroutes at detailed level only,
-so it has no overflow of its own. ``tree-2`` records two
+before the ECO's goals were written, and ``flood-2`` the ECO as it now stands,
+signed off; the ECO reroutes at detailed level only, so it has no overflow of
+its own. ``tree-2`` records two
 trials of the tree stage. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, and ``layout.png`` the final database of
 ``route-7``. ``signoff.csv`` holds the sign-off command's main figures of

@@ -14,6 +14,21 @@ scan, ties, buffering, the clock tree and repair).
 
 ## Targets and results
 
+Release 1.1 adds the flood energy gate, bit 31 of each block's register 0,
+made as a functional ECO on release 1.0's final database
+(`eco/flood_window.patch`, `flow/flood_window.tcl`). Run `flood-2`, the ECO
+at commit f2f0367 (its flow; the layout stages of release 1.0 are unchanged)
+on release 1.0's final database, gave SIGNOFF PASS (setup +0.196 ns, hold +0.042 ns, cells added 288 of at most 360, nets rerouted 2,567 of at most 3,400) in
+`signoff/crystal_processor_flood_window.toml` at commit 5f392eb, with its
+[frozen] table (ports, pins, pin order, outline and clock tree kept) and its
+goals, set from the trial `flood-1`, passing; the project's checks of the
+ECO'd layout passed (`make flood_window_checks`: insertion delay 2.413 ns, skew
+0.463 ns, idle 4.8%, quarter 33.8%, chains of 853 to 854 flops, every view),
+and the 14 named mutants of the new logic are killed (`runs/flood-2.rst`). Release 1.1 is not yet
+released: the clean `make signoff` of both configurations at one commit,
+from an empty build folder, has not been run. Release 1.0's layout still
+rebuilds byte for byte (`runs/flood-1.rst`).
+
 Release 1.0.1 is commit 87db7a9. It keeps release 1.0's layout and changes
 what is handed over with it and the bench. Run `route-9`, `make signoff
 THREADS=8 SIGNOFF_ARGS=--release` in a clean checkout at that commit with an
@@ -106,6 +121,18 @@ can catch that copy. The pending list is empty.
 
 Open:
 
+- Release 1.1 is signed off on this layout (`flood-2`) but not released: the
+  clean `make signoff SIGNOFF_ARGS=--release` of both configurations at one
+  commit, from an empty build folder, has not been run, and release 1.0's own
+  sign-off was not run again at the commits of release 1.1 (none of its
+  inputs changed). The ECO is shown to repeat byte for byte only in the
+  trial's version (`flood-1`); its final version ran once.
+- The ECO's goals bound the counts of changed cells and rerouted nets, not
+  which nets; the reroute at SRAM and port pins moves release 1.0's tightest
+  paths, which the repair rounds mend again.
+- The new logic's high-fanout window select starts unbuffered from the
+  synthesis and is buffered by the repair rounds; nothing checks the new
+  cells' places against their fan-in beyond the sign-off's timing.
 - The tree builder moves each clock gate to the root of its own tree, so the
   gates do not stay at their hubs; moving them back raised the insertion delay
   over its limit (`runs/tree-2.rst`), and no check bounds where they stand.
