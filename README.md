@@ -187,7 +187,7 @@ release is judged by `make signoff SIGNOFF_ARGS=--release`, which also
 requires the main figures within 2% of that file; the command refuses
 `--record` and `--release` together.
 
-`make signoff` (about two hours at eight threads, most of it routing, the ECO
+`make signoff` (about four hours at eight threads, most of it routing, the ECO
 rounds and the sign-off's DRC) needs nothing but a clean checkout: the stages
 rerun when the content of their inputs changes, and since commit 53cb778
 synthesis renumbers its generated names in a fixed order, so that the same
