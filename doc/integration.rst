@@ -16,14 +16,33 @@ Release 1.1
 Release 1.1 adds the flood window bit, bit 31 of each block's register 0
 (interface manual, sections Registers and Memories). It is an ECO of release
 1.0's layout: ports, pins, pin order, outline and the clock tree's cells are
-those of release 1.0, as the sign-off's frozen check of run ``flood-2``
-shows, and the chip needs no change beyond the register bit. Its views are
-written by ``make views`` with the flood window build into
-``build/flood_window/views/``, with the same names and the same checks as
-release 1.0's (all passed in ``flood-2``). Its clock arrivals at the slow
-corner run from 1.950 to 2.413 ns (skew 0.463 ns), at the typical corner from
-1.280 to 1.589 ns, and at the fast corner from 0.874 to 1.108 ns. The chains
-hold 853 flops, chain 1 854. The figures below are release 1.0's.
+those of release 1.0, as the sign-off's frozen check shows, and the chip
+needs no change beyond the register bit and the new set of views. Release
+1.1 is commit 2a58098, built and signed off by run ``release-1.1`` (a clean
+``make signoff`` that also rebuilt release 1.0 byte for byte).
+
+What changed for the chip, from that run's views:
+
+- The LEF and the SDC of both modes equal release 1.0's byte for byte, so
+  placement, pins, blockages, antenna areas and constraints stay as they are.
+- The GDS, both gate netlists, the SPEF and the timing models are new and
+  replace release 1.0's as a set: the layout holds 5 more flops and 283 more
+  placed cells (56,133), the SPEF 672.8, 600.7 and 528.6 pF of wire at the
+  slow, typical and fast corners (release 1.0: 646.9, 577.6 and 508.3).
+- Clock arrivals at the slow corner run from 1.950 to 2.413 ns (skew 0.463
+  ns), at the typical corner from 1.280 to 1.589 ns, and at the fast corner
+  from 0.874 to 1.108 ns (release 1.0: 1.932 to 2.406, 1.268 to 1.583, 0.877
+  to 1.103).
+- The scan chains hold 853 flops, chain 1 854 (release 1.0: 852 and 853);
+  a pattern set written for release 1.0 does not fit release 1.1.
+- Power at full load at the typical corner is 31.97 mW (release 1.0: 31.90),
+  with idle at 4.8% and quarter rate at 33.8% of it.
+
+``make views`` with the flood window build writes release 1.1's views into
+``build/flood_window/views/`` (``make flood_window_checks`` runs it with
+``BUILD`` set to that build), with the names and checks of the table of
+hand-off views below; every check passed in ``release-1.1``. The other
+figures of this note are release 1.0's unless a figure names release 1.1.
 
 Outline and pins
 ----------------

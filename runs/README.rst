@@ -259,6 +259,16 @@ are estimated from the placement.
      - n/a
      - 0
      - 1,003,017
+   * - ``release-1.1``
+     - 2026-12-27
+     - 2a58098
+     - clean checkout to GDS, release 1.0 and the flood window ECO; ``make signoff`` with ``--release``
+     - 0.196
+     - 0
+     - 0.042
+     - n/a
+     - 0
+     - 1,003,017
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -286,8 +296,11 @@ whose layout equals ``route-7``'s. ``flood-1`` is the trial of the flood
 window ECO of release 1.1 on that layout, with the sign-off command's figures
 before the ECO's goals were written, and ``flood-2`` the ECO as it now stands,
 signed off; the ECO reroutes at detailed level only, so it has no overflow of
-its own. ``tree-2`` records two
+its own. ``release-1.1`` is the clean release run of release 1.1: it built
+release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
+``flood-2``'s, and signed off both; its row gives release 1.1's figures.
+``tree-2`` records two
 trials of the tree stage. The layout picture ``place-2.png`` shows the
-placement of ``place-2``, and ``layout.png`` the final database of
-``route-7``. ``signoff.csv`` holds the sign-off command's main figures of
+placement of ``place-2``, ``layout.png`` the final database of
+``route-7``, and ``layout-1.1.png`` that of release 1.1 (``release-1.1``). ``signoff.csv`` holds the sign-off command's main figures of
 ``route-7``, written by its ``--record`` option.

@@ -10,87 +10,75 @@ coincidence packetizer. It is one flat hard macro in IHP SG13G2 at 140 MHz,
 with eight 256x64 SRAMs and about 34,000 standard cells (56,000 after
 scan, ties, buffering, the clock tree and repair).
 
-![placed layout](runs/layout.png)
+![final layout of release 1.1](runs/layout-1.1.png)
 
 ## Targets and results
 
-Release 1.1 adds the flood energy gate, bit 31 of each block's register 0,
-made as a functional ECO on release 1.0's final database
-(`eco/flood_window.patch`, `flow/flood_window.tcl`). Run `flood-2`, the ECO
-at commit f2f0367 (its flow; the layout stages of release 1.0 are unchanged)
-on release 1.0's final database, gave SIGNOFF PASS (setup +0.196 ns, hold +0.042 ns, cells added 288 of at most 360, nets rerouted 2,567 of at most 3,400) in
-`signoff/crystal_processor_flood_window.toml` at commit 5f392eb, with its
-[frozen] table (ports, pins, pin order, outline and clock tree kept) and its
-goals, set from the trial `flood-1`, passing; the project's checks of the
-ECO'd layout passed (`make flood_window_checks`: insertion delay 2.413 ns, skew
-0.463 ns, idle 4.8%, quarter 33.8%, chains of 853 to 854 flops, every view),
-and the 14 named mutants of the new logic are killed (`runs/flood-2.rst`). Release 1.1 is not yet
-released: the clean `make signoff` of both configurations at one commit,
-from an empty build folder, has not been run. Release 1.0's layout still
-rebuilds byte for byte (`runs/flood-1.rst`).
+Release 1.1 is commit 2a58098 (its run record and these documents came
+after it and change no input of a build stage). It adds the flood energy gate, bit 31 of each
+block's register 0, made as a functional ECO on release 1.0's final database
+(`eco/flood_window.patch`, `flow/flood_window.tcl`), which does not move.
+Run `release-1.1`, `make signoff THREADS=8 SIGNOFF_ARGS=--release` in a fresh
+clone at that commit with an empty build folder, not resumed, rebuilt
+release 1.0's databases byte for byte, ran the ECO on its final database
+(edit and final databases equal to those of `flood-2`, byte for byte), and
+gave SIGNOFF PASS for both configurations: `signoff/crystal_processor.toml`
+on release 1.0's layout and `signoff/crystal_processor_flood_window.toml` on
+the ECO'd layout, with its [frozen] table (ports, pins, pin order, outline
+and clock tree kept) and its goals, set from the trial `flood-1`, passing.
+Every project check passed on both layouts, and the 14 named mutants of the
+new logic are killed (`runs/release-1.1.rst`). For the chip, the ports, pins,
+outline and clock tree are those of release 1.0; the views of release 1.1 are
+written under `build/flood_window/views/` (`doc/integration.rst`). Release
+1.0 still rebuilds, byte for byte, from the same commit.
 
-Release 1.0.1 is commit 87db7a9. It keeps release 1.0's layout and changes
-what is handed over with it and the bench. Run `route-9`, `make signoff
-THREADS=8 SIGNOFF_ARGS=--release` in a clean checkout at that commit with an
-empty build folder, rebuilt release 1.0's databases byte for byte and gave
-SIGNOFF PASS with all 19 main figures equal to `runs/signoff.csv`, and every
-project check passed (`runs/route-9.rst`). The timing models come as a pair for each corner and
-for modes func and shift: a late model with the latest clock to output, for
-the chip's setup analysis, and an early one with the earliest, for its hold
-analysis (release 1.0's single model repeated the latest as the earliest).
-The view check holds both against the block and fails on release 1.0's
-models (`runs/views-1.rst`). The bench has a new run, `ready_reset`, with
-minimum resets while the input is idle and ready, which the input stage's
-control-gate enable fails without `!port_rst_n` or without both reset terms
-(`make reset_mutants`). No
-RTL, constraint or layout-stage input changed, so a clean `make signoff`
-rebuilds release 1.0's databases, and the figures below hold for both
-releases.
+Release 1.0.1 is commit 87db7a9 (run `route-9`). It keeps release 1.0's
+layout and changes what is handed over with it and the bench: the timing
+models come as a pair for each corner and for modes func and shift, a late
+model with the latest clock to output, for the chip's setup analysis, and an
+early one with the earliest, for its hold analysis (`runs/views-1.rst`); the
+bench has a new run, `ready_reset`, which the input stage's control-gate
+enable fails without `!port_rst_n` or without both reset terms (`make
+reset_mutants`).
 
-Release 1.0 is the layout of commit d5fa7c4. Run `route-7` built it by `make
-signoff THREADS=8` in a clean checkout at that commit with an empty build
-folder, and the sign-off command, run again alone on that database at the
-same commit with `--record`, gave SIGNOFF PASS; every check of the project
-passed. The release sign-off, `signoff run signoff/crystal_processor.toml
---release` on that database at commit f305701 (which adds the run's record
-and changes no input of a layout stage), gave SIGNOFF PASS with all 19 main
-figures within 2% of `runs/signoff.csv`. Run `route-8` built the layout again
-from a clean checkout at 7547c97, equal to `route-7`'s byte for byte, and
-`make signoff SIGNOFF_ARGS=--release` on it at e62ce63 gave SIGNOFF PASS with
-every project check passing (`runs/route-8.rst`). The figures below are
-`route-7`'s (records in `runs/route-7.rst`). The
-RTL was frozen at commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302
-um2); the control flops of every unit moved behind clock gates at 386c326, for
-the idle power. Since commit 53cb778 the flow repeats: the second clean run
-(`route-8`, at 7547c97, whose flow inputs equal d5fa7c4's) wrote the same
+Release 1.0 is the layout of commit d5fa7c4 (run `route-7`, built again byte
+for byte by `route-8`, `route-9` and `release-1.1`). The RTL was frozen at
+commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302 um2); the control
+flops of every unit moved behind clock gates at 386c326, for the idle power.
+Since commit 53cb778 the flow repeats: the same commit writes the same
 netlists and databases, byte for byte, from synthesis to the final layout.
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Core clock, slow corner | 7.14 ns | worst setup +0.149 ns (func, slow); met in both modes at every corner | `route-7` |
-| Hold, every corner and mode | 0 | worst +0.024 ns (func, fast) | `route-7` |
-| Sustained single-crystal events | at most 32 cycles each | 32 | bench `workload` |
-| Sustained two-crystal events | at most 64 cycles each | 64 | bench `double` |
-| Latency, single-crystal event | at most 48 cycles | 47 | bench `latency` |
-| Latency, two-crystal event | at most 81 cycles | 79 | bench `latency` |
-| Coverage of lines and branches | at least 90% | 100%, 99.0% | `route-7` |
-| Mutants caught | 85% overall, 70% in control | 100%, 95% | `route-7` |
-| Flops behind clock gates | at least 90% (at most 2% free) | 99.96% (three synchronizer flops free) | `make gating`, `route-7` netlist |
-| Idle power over full load | at most 15% | 4.8% (1.54 of 31.90 mW) | `make power`, `route-7` netlist and SPEF |
-| Quarter-rate power over full load | at most 40% | 33.7% (10.77 of 31.90 mW) | as above |
-| Clock insertion delay, slow corner | at most 2.7 ns | 2.406 ns | `make clock_check`, `route-7` |
-| Clock skew, slow corner | at most 0.6 ns | 0.474 ns (sign-off: 0.450 ns) | as above |
-| Clock-pin slew, typical corner | at most 150 ps | 68.1 ps (sign-off); 101.5 ps the largest at any clock pin, SRAMs included (`make clock_check`) | `route-7` |
-| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 852 to 853 flops, clean, tables unchanged | `make scan_shift`, `route-7` netlist |
-| Starting utilization at the outline | 53% | 53.0% | frozen netlist |
-| Utilization after routing | at most 70% | 67.61% | `make layout_check`, `route-7` |
-| Width to height | 1.2:1 | 1.2000 | frozen outline |
-| Global route overflow | none | 0 | `route-7` |
-| Static IR drop per rail | at most 3% | 0.038% | `route-7` |
-| DRC, router violations, LVS | clean | 0 markers over every deck, 0, LVS 10 of 10 | `route-7` |
-| Antennas | clean | clean (51 diodes added in the last ECO round) | `route-7` |
-| Slew, capacitance, fanout, port buffers | within limits | met; largest SRAM output load 24.6 fF of 64 | `route-7` |
-| TopMetal2 | none | none | `make layout_check`, `route-7` |
+The table gives release 1.1's figures from run `release-1.1`, with release
+1.0's from the same run beside them (equal to `route-7`'s).
+
+| Target | Limit | Release 1.1 | Release 1.0 | Source |
+|---|---|---|---|---|
+| Core clock, slow corner | 7.14 ns | worst setup +0.196 ns (func, slow); met in both modes at every corner | +0.149 ns | sign-off |
+| Hold, every corner and mode | 0 | worst +0.042 ns (func, fast) | +0.024 ns (func, fast) | sign-off |
+| Sustained single-crystal events | at most 32 cycles each | 32 | 32 | bench `workload` |
+| Sustained two-crystal events | at most 64 cycles each | 64 | 64 | bench `double` |
+| Latency, single-crystal event | at most 48 cycles | 47 | 47 | bench `latency` |
+| Latency, two-crystal event | at most 81 cycles | 79 | 79 | bench `latency` |
+| Coverage of lines and branches | at least 90% | 100%, 99.0% | 100%, 99.0% | sign-off |
+| Mutants caught | 85% overall, 70% in control | 100%, 95%; 14 of 14 named mutants of the new logic (`make flood_mutants`) | 100%, 95% | sign-off |
+| Flops behind clock gates | at least 90% (at most 2% free) | 99.96% (three synchronizer flops free) | 99.96% | `make gating` on the final netlist |
+| Idle power over full load | at most 15% | 4.8% (1.55 of 31.97 mW) | 4.8% (1.54 of 31.90 mW) | `make power`, final netlist and SPEF |
+| Quarter-rate power over full load | at most 40% | 33.8% (10.80 of 31.97 mW) | 33.7% (10.77 of 31.90 mW) | as above |
+| Clock insertion delay, slow corner | at most 2.7 ns | 2.413 ns | 2.406 ns | `make clock_check` |
+| Clock skew, slow corner | at most 0.6 ns | 0.463 ns (sign-off: 0.440 ns) | 0.474 ns (sign-off: 0.450 ns) | as above |
+| Clock-pin slew, typical corner | at most 150 ps | 69.4 ps (sign-off); 101.4 ps the largest at any clock pin (`make clock_check`) | 68.1 ps; 101.5 ps | sign-off, `make clock_check` |
+| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 853 to 854 flops against the ECO's chain report, clean, tables unchanged | 852 to 853 flops | `make scan_shift` on the final netlist |
+| Starting utilization at the outline | 53% | 53.0% (release 1.0's netlist) | 53.0% | frozen netlist |
+| Utilization after routing | at most 70% | 67.81% | 67.61% | `make layout_check` |
+| Width to height | 1.2:1 | 1.2000 (outline kept) | 1.2000 | frozen outline |
+| Global route overflow | none | 0 (the ECO reroutes at detailed level only) | 0 | `route-7` |
+| Static IR drop per rail | at most 3% | 0.038% | 0.038% | sign-off |
+| DRC, router violations, LVS | clean | 0 DRC markers (the release run leaves out the kit's extra rules and density), 0, LVS 10 of 10 | the same | sign-off |
+| Antennas | clean | clean (23 diodes added in the ECO's second round) | clean (51 in the last ECO round) | sign-off |
+| Slew, capacitance, fanout, port buffers | within limits | met; largest SRAM output load 24.6 fF of 64 | met; 24.4 fF | sign-off |
+| TopMetal2 | none | none | none | `make layout_check` |
+| Ports, pins, pin order, outline, clock tree | as release 1.0 | 0 changes (five new flops excepted on the tree) | | sign-off `frozen` |
+| Cells added, removed, resized, moved; nets rerouted | at most 360, 40, 170, 500; 3,400 | 288, 28, 130, 376; 2,567 | | sign-off `goals` |
 
 ## Status
 
@@ -117,16 +105,22 @@ the input stage's control-gate enable without `!port_rst_n` and without both
 reset terms, and a Yosys proof shows the copy without `!core_rst_n` alone
 equivalent to the RTL (the reset synchronizer holds `port_rst_n` low whenever
 `core_rst_n` is low, and in scan test both follow `rst_n`), so that no test
-can catch that copy. The pending list is empty.
+can catch that copy. Release 1.1: the flood window bit as a patch to a copy
+of the design (RTL, model, unit tests, bench and cases), its bench runs and
+14 named mutants of the new logic, all killed; the ECO on release 1.0's final
+database, which repeats byte for byte from a clean build; the sign-off of
+the ECO'd layout with its [frozen] table and goals; the project's checks of
+the ECO'd layout and its views; one clean `make signoff` at the release
+commit that gave SIGNOFF PASS for both layouts and passed every project
+check on both (`release-1.1`). The pending list is empty.
 
 Open:
 
-- Release 1.1 is signed off on this layout (`flood-2`) but not released: the
-  clean `make signoff SIGNOFF_ARGS=--release` of both configurations at one
-  commit, from an empty build folder, has not been run, and release 1.0's own
-  sign-off was not run again at the commits of release 1.1 (none of its
-  inputs changed). The ECO is shown to repeat byte for byte only in the
-  trial's version (`flood-1`); its final version ran once.
+- The sign-off's equivalence of RTL and synthesis (`rtl`) rests 561 of
+  22,290 compare points of release 1.0 and 552 of 22,305 of release 1.1, the
+  Anger unit's divider remainders among them, on 20,000 random cycles, not
+  on a proof (`release-1.1`); both of its equivalence checks compare with
+  `scan_en` and `test_mode` at 0.
 - The ECO's goals bound the counts of changed cells and rerouted nets, not
   which nets; the reroute at SRAM and port pins moves release 1.0's tightest
   paths, which the repair rounds mend again.
@@ -187,8 +181,9 @@ release is judged by `make signoff SIGNOFF_ARGS=--release`, which also
 requires the main figures within 2% of that file; the command refuses
 `--record` and `--release` together.
 
-`make signoff` (about four hours at eight threads, most of it routing, the ECO
-rounds and the sign-off's DRC) needs nothing but a clean checkout: the stages
+`make signoff` (285 minutes at eight threads in `release-1.1`: release
+1.0's layout 134, the flood window ECO 75, the sign-off command on both
+layouts and the project's checks 76) needs nothing but a clean checkout: the stages
 rerun when the content of their inputs changes, and since commit 53cb778
 synthesis renumbers its generated names in a fixed order, so that the same
 commit gives the same layout (`runs/repeat-1.rst`, `runs/route-8.rst`).
