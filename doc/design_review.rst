@@ -342,7 +342,8 @@ rows above as 24 to 26.
        rerouting moved, and the ECO's goals are set from a trial.
      - The trial ECO run ``flood-1`` on release 1.0's final database, with
        the count of rerouted nets and setup and hold before and after,
-       recorded before the goals are written.
+       recorded before the goals are written; the goals passed in ``flood-2``
+       and ``release-1.1``.
    * - 25
      - A new flop hung on its bank gate's output net is clocked about 1.1 ns
        ahead of its bank, since that net is the root of the gate's own tree.
@@ -358,7 +359,7 @@ rows above as 24 to 26.
        drives fewer than eight sinks, or on a new leaf buffer.
      - ``make clock_check`` on the ECO'd layout (insertion delay and skew at
        every corner), and the sign-off's fanout, slew and hold on the new
-       sinks, in run ``flood-2``.
+       sinks, in runs ``flood-2`` and ``release-1.1``.
    * - 26
      - Chains 0 to 3 hold 853 scan flops and chains 4 to 7 hold 852
        (``route-7``). Five new flops put into their nearest chains can leave
@@ -370,4 +371,5 @@ rows above as 24 to 26.
        chains 4 to 7 and the fifth to the nearest chain, and the ECO writes
        its own chain report.
      - ``make scan_shift`` on the ECO'd netlist against the ECO's chain
-       report, every chain within one flop, in run ``flood-2``.
+       report, every chain within one flop, in runs ``flood-2`` and
+       ``release-1.1``.
