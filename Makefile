@@ -114,11 +114,9 @@ $(BUILD)/final/inputs.sha: $(BUILD)/eco/$(DESIGN).odb flow/finish.tcl $(SETUP) $
 $(BUILD)/final/$(DESIGN).gds: $(BUILD)/final/inputs.sha
 	$(OPENROAD) -log $(@D)/finish.log flow/finish.tcl
 
-# continuous integration: model, bench, coverage and mutants, the reset mutants, the same for
-# the flood window copy with its own mutants, then the flow through global placement with
-# the design checks
-ci: model-test cases-check verify reset_mutants flood_window_model_test flood_window_verify flood_mutants \
-    global_place check_floorplan early
+# continuous integration: model, bench, coverage and mutants, the reset mutants and the flood
+# window mutants, then the flow through global placement with the design checks
+ci: model-test cases-check verify reset_mutants flood_mutants global_place check_floorplan early
 
 check_floorplan: $(BUILD)/place/global.odb
 	$(PYTHON) scripts/check_floorplan.py $(BUILD)/place/global.json
@@ -126,8 +124,7 @@ check_floorplan: $(BUILD)/place/global.odb
 early: $(BUILD)/place/global.odb
 	$(SIGNOFF) run signoff/$(DESIGN).toml -j $(THREADS) --early $(BUILD)/place/global.odb $(if $(EARLY_OUT),--out $(EARLY_OUT))
 
-include mk/verify.mk mk/checks.mk mk/layout_checks.mk mk/views.mk mk/flood_window.mk \
-  mk/flood_window_checks.mk
+include mk/verify.mk mk/checks.mk mk/layout_checks.mk mk/views.mk mk/releases.mk
 
 clean:
 	rm -rf $(BUILD)

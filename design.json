@@ -37,7 +37,8 @@
       "+test=backpressure",
       "+test=reset",
       "+test=ready_reset",
-      "+test=directed"
+      "+test=directed",
+      "+test=flood_window"
     ]
   },
   "spec": "doc/specification.rst",

@@ -29,17 +29,16 @@ picture:
 	  $(OPENROAD) scripts/layout_boxes.tcl
 	$(PYTHON_EXE) scripts/layout_picture.py $(BUILD)/$(PICTURE_STAGE)/boxes.txt $(PICTURE_OUT)
 
-# full sign-off from a clean build: release 1.0's layout to GDS and the ECO of
-# release 1.1 on it, the command on both, and the project's own checks of what
-# the command does not measure
+# full sign-off from a clean build: the layout to GDS, the command on it, and the
+# project's own checks of what the command does not measure
 # every part runs, and the target fails if any part failed; SIGNOFF_ARGS=--record
 # renews runs/signoff.csv, which is then committed
 SIGNOFF_ARGS ?=
-signoff: finish flood_window_finish
+signoff: finish
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || status=1; \
-	$(SIGNOFF) run $(FW_CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/flood_window $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) reset_mutants || status=1; \
+	$(MAKE) flood_mutants || status=1; \
 	$(MAKE) xcheck || status=1; \
 	$(MAKE) gating GATING_NETLIST=$(BUILD)/final/$(DESIGN).v || status=1; \
 	$(MAKE) power POWER_NETLIST=$(BUILD)/final/$(DESIGN).v POWER_SPEF=$(BUILD)/eco/$(DESIGN).spef || status=1; \
@@ -48,9 +47,6 @@ signoff: finish flood_window_finish
 	$(MAKE) layout_check || status=1; \
 	$(MAKE) views || status=1; \
 	$(MAKE) cell_growth || status=1; \
-	$(MAKE) flood_window_model_test || status=1; \
-	$(MAKE) flood_mutants || status=1; \
-	$(MAKE) flood_window_checks || status=1; \
 	exit $$status
 
 # the input stage's control-gate enable without its reset terms, built with
@@ -60,3 +56,8 @@ RESET_MUTANT_RUNS ?= ready_reset reset
 reset_mutants:
 	$(PYTHON) scripts/reset_mutants.py --design $(DESIGN_JSON) --work build/reset_mutants --threads $(THREADS) \
 	  --runs $(RESET_MUTANT_RUNS)
+
+# named mutants of the flood energy gate, each of which a bench run must kill
+.PHONY: flood_mutants
+flood_mutants:
+	$(PYTHON) scripts/flood_mutants.py --source . --work build/flood_mutants --threads $(THREADS)

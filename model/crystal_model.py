@@ -23,7 +23,7 @@ KIND_FIRST = 1
 KIND_SECOND = 2
 KIND_RESPONSE = 3
 
-REGISTER_MASKS = (0x00FF0FFF, 0xFFFFFFFF)
+REGISTER_MASKS = (0x80FF0FFF, 0xFFFFFFFF)
 REGISTER_RESET = (0x00800FFF, 0xFFFF0000)
 
 MASK64 = (1 << 64) - 1
@@ -164,6 +164,10 @@ def flood_increment(word, x):
     return (word & ~(0xFFFF << position) & MASK64) | ((count + 1) << position)
 
 
+def flood_counts(registers, record):
+    return not field(registers[0], 31, 31) or record["window"] == 1
+
+
 # event processing
 
 def scan(tables, block, energies, peak, doi_threshold):
@@ -270,9 +274,10 @@ class CrystalProcessor:
             return pack_zero_record(block, timestamp)
 
         record = process_event(energies, block, self.registers[block], self.tables)
-        x, y = anger_bins(energies)
-        address = flood_address(x, y)
-        self.flood[block][address] = flood_increment(self.flood[block][address], x)
+        if flood_counts(self.registers[block], record):
+            x, y = anger_bins(energies)
+            address = flood_address(x, y)
+            self.flood[block][address] = flood_increment(self.flood[block][address], x)
         return pack_record(block, timestamp, record)
 
     def configure(self, packet):

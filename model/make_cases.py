@@ -773,7 +773,254 @@ def directed(light):
     return run
 
 
-RUNS = [workload, idle, quarter, latency, double, config, flood, backpressure, reset, ready_reset, directed]
+# flood energy gate
+
+FLOOD_WINDOW = 1 << 31
+GATE_LOW = 3400
+GATE_HIGH = 4400
+
+
+def gate_thresholds(block, flood_window):
+    return (FLOOD_WINDOW if flood_window else 0) | (0xFF << 16) | (250 + 50 * block)
+
+
+def gate_registers(run, block, flood_window, low=GATE_LOW, high=GATE_HIGH):
+    run.write_register(block, 0, gate_thresholds(block, flood_window))
+    run.write_register(block, 1, (high << 16) | low)
+
+
+def class_zero(run, block, energies, scatter=0):
+    record = process_event(energies, block, run.model.registers[block], run.model.tables)
+    return record["scatter"] == scatter and set(record["classes"]) == {0}
+
+
+def gate_single(run, block, energy):
+    while True:
+        energies = run.light.single(run.rng, block, energy=energy, class_bit=0)
+        if class_zero(run, block, energies):
+            return energies
+
+
+def gate_double(run, block, energy, first=None, second=None):
+    while True:
+        energies = run.light.double(run.rng, block, first=first, second=second, energy=energy)
+        if class_zero(run, block, energies, scatter=1):
+            return energies
+
+
+def scaled(energies, factor):
+    return [min(4095, round(e * factor)) for e in energies]
+
+
+# an event in the window and events outside it on the same counter, or on
+# other counters of the same word
+def gate_hits(run, block, outside, same_counter=True):
+    while True:
+        inside = gate_single(run, block, 3900)
+        if same_counter:
+            others = [scaled(inside, energy / sum(inside)) for energy in outside]
+        else:
+            others = [gate_single(run, block, energy) for energy in outside]
+        bins = [anger_bins(energies) for energies in others]
+        if same_counter and any(other != anger_bins(inside) for other in bins):
+            continue
+        if not same_counter and any(other[0] == anger_bins(inside)[0] for other in bins):
+            continue
+        if all(flood_address(*other) == flood_address(*anger_bins(inside)) for other in bins) and \
+                all(class_zero(run, block, energies) for energies in others):
+            return [inside] + others
+
+
+def counter_word(energies):
+    x, y = anger_bins(energies)
+    return flood_address(x, y), (x % 4) // 2
+
+
+def read_counter(run, block, energies):
+    word, half = counter_word(energies)
+    run.read_flood(block, word, half)
+
+
+def read_both_halves(run, block, energies):
+    run.read_word(flood_key(block, counter_word(energies)[0]))
+
+
+def gate_traffic(run, blocks, count, change_rate):
+    for _ in range(count):
+        block = run.rng.choice(blocks)
+        draw = run.rng.random()
+        if draw < 0.03:
+            run.zero(block)
+        elif draw < 0.25:
+            run.event(block, gate_double(run, block, run.rng.gauss(3900, 400)))
+        else:
+            run.event(block, gate_single(run, block, run.rng.uniform(2600, 4800)))
+        if run.rng.random() < change_rate:
+            block = run.rng.choice(blocks)
+            choice = run.rng.randrange(3)
+            if choice == 0:
+                run.write_register(block, 0, gate_thresholds(block, run.rng.randrange(2)))
+            elif choice == 1:
+                low = run.rng.randint(2800, 4000)
+                high = run.rng.randint(3400, 4600)
+                run.write_register(block, 1, (high << 16) | low)
+            else:
+                run.read_register(block, 0)
+
+
+def flood_window(light):
+    run = Run("flood_window", 112, light)
+    blocks = [0, 1, 2, 3]
+
+    # set-up, taken as complete before the first cut
+    for block in blocks:
+        gate_registers(run, block, 0)
+        run.load_tables(block, classes=(0,))
+        run.clear_flood(block)
+    run.settle()
+    run.written = []
+
+    # read-back of the bit with the other fields
+    for block in blocks:
+        run.read_register(block, 0)
+    for data in (0x8000_0000, 0xFFFF_FFFF, 0x7FFF_FFFF, 0x80FF_012C):
+        run.write_register(1, 0, data)
+        run.read_register(1, 0)
+        run.read_register(0, 0)
+    run.config(OP_REGISTER_WRITE, block=2, word=0, data=0x0000_0000_80FF_0190)
+    run.read_register(2, 0)
+    run.config(OP_REGISTER_WRITE, block=3, word=0, data=0x8000_0000_00FF_01C2)
+    run.read_register(3, 0)
+    for block in blocks:
+        run.read_register(block, 0)
+
+    # window edges in every block, with the bit set and clear
+    for block in blocks:
+        energies = gate_single(run, block, 3900)
+        total = sum(energies)
+        for bit in (1, 0):
+            gate_registers(run, block, bit)
+            for low, high in ((total + 1, 0xFFFF), (total, 0xFFFF), (0, total), (0, total - 1), (total, total),
+                              (total + 1, total - 1), (total + 1, total), (total, total - 1), (GATE_HIGH, GATE_LOW)):
+                run.write_register(block, 1, (high << 16) | low)
+                run.event(block, energies)
+                read_counter(run, block, energies)
+            run.read_register(block, 0)
+
+    # two-crystal events, decided by the whole event's energy
+    for block, (first, second) in ((1, (9, 54)), (2, (0, 63))):
+        energies = gate_double(run, block, 3900, first=first, second=second)
+        record = process_event(energies, block, run.model.registers[block], run.model.tables)
+        total = record["energy"]
+        parts = sorted((record["reported_energy"], record["other_energy"]))
+        gate_registers(run, block, 1)
+        for low, high in ((total, total), (total + 1, 0xFFFF), (0, total - 1), (0, total), (parts[1], parts[1]),
+                          (parts[0], parts[0]), (parts[0], parts[1]), (parts[1], total - 1), (parts[0], total)):
+            run.write_register(block, 1, (high << 16) | low)
+            run.event(block, energies)
+            read_counter(run, block, energies)
+        gate_registers(run, block, 0, low=total + 1)
+        run.event(block, energies)
+        read_counter(run, block, energies)
+
+    # back-to-back hits on one word, gated out and counted in every order;
+    # the register read before each group drains the datapath, so that the
+    # group's increments come three cycles apart
+    block = 2
+    gate_registers(run, block, 1)
+    inside, below, above = gate_hits(run, block, (2300, 4700))
+    neighbour_inside, neighbour_below = gate_hits(run, block, (2300,), same_counter=False)
+    groups = [
+        (inside, below), (below, inside), (inside, below, inside), (below, inside, below),
+        (inside, inside, below, inside), (below, below, inside, inside), (inside, below, below, inside),
+        (inside, above, inside), (above, inside, above), (inside, inside, above, above, inside),
+        (neighbour_inside, neighbour_below, neighbour_inside), (neighbour_below, neighbour_inside),
+        (neighbour_inside, neighbour_below),
+    ]
+    for group in groups:
+        run.read_register(block, 0)
+        for energies in group:
+            run.event(block, energies)
+        read_both_halves(run, block, group[0])
+
+    # the same with the bit clear, every hit counted
+    gate_registers(run, block, 0)
+    for group in groups[:4]:
+        run.read_register(block, 1)
+        for energies in group:
+            run.event(block, energies)
+        read_both_halves(run, block, group[0])
+
+    # blocks in turn with different bits and windows, so that each decision
+    # must take the loading event's own block
+    settings = {0: (1, GATE_LOW, GATE_HIGH), 1: (0, GATE_LOW, GATE_HIGH), 2: (1, 0, 3000), 3: (1, GATE_LOW, GATE_HIGH)}
+    for block, (bit, low, high) in settings.items():
+        gate_registers(run, block, bit, low=low, high=high)
+    pairs = {block: gate_hits(run, block, (2300,)) for block in blocks}
+    order = [(0, 1), (1, 0), (0, 0), (1, 1), (2, 1), (3, 0), (2, 0), (3, 1), (0, 1), (2, 0), (1, 1), (3, 1)]
+    for _ in range(2):
+        run.read_register(0, 1)
+        for block, choice in order:
+            run.event(block, pairs[block][choice])
+        for block in blocks:
+            read_both_halves(run, block, pairs[block][0])
+
+    # register writes between events, each event taking the registers before it
+    block = 3
+    inside, below = pairs[block]
+    for reads in (True, False):
+        gate_registers(run, block, 0)
+        steps = [(0, gate_thresholds(block, 0)), (0, gate_thresholds(block, 1)), (0, gate_thresholds(block, 0)),
+                 (0, gate_thresholds(block, 1)), (1, (GATE_HIGH << 16) | 2000), (1, (GATE_HIGH << 16) | GATE_LOW),
+                 (0, gate_thresholds(block, 0)), (1, (2000 << 16) | GATE_LOW), (0, gate_thresholds(block, 1))]
+        for index, data in steps:
+            run.write_register(block, index, data)
+            run.event(block, below)
+            run.event(block, inside)
+            if reads:
+                read_both_halves(run, block, inside)
+        read_both_halves(run, block, inside)
+
+    # zero-sum events with the window open down to zero
+    for block in blocks:
+        gate_registers(run, block, 1, low=0, high=0xFFFF)
+        run.zero(block)
+    run.read_register(0, 0)
+
+    # random traffic and register changes
+    for block in blocks:
+        gate_registers(run, block, block % 2)
+    gate_traffic(run, blocks, 90, 0.2)
+    run.final_reads(blocks)
+
+    # reset in mid-traffic with the bit set, then the bit at its reset value
+    # under a narrow window
+    for cut in range(2):
+        for block in blocks:
+            gate_registers(run, block, 1, low=3700, high=4100)
+        gate_traffic(run, blocks, 24, 0)
+
+        run.reset()
+        for block in blocks:
+            run.read_register(block, 0)
+            run.read_register(block, 1)
+            run.clear_flood(block)
+            run.write_register(block, 1, (4100 << 16) | 3700)
+        for _ in range(20):
+            block = run.rng.choice(blocks)
+            run.event(block, gate_single(run, block, run.rng.choice((2600, 3900, 4700))))
+        run.final_reads(blocks, extra=1)
+        for block in blocks:
+            run.read_register(block, 0)
+        for block in blocks:
+            gate_registers(run, block, int(block == 1 + cut), low=3700, high=4100)
+        gate_traffic(run, blocks, 20, 0.1)
+        run.final_reads(blocks, extra=1)
+    return run
+
+
+RUNS = [workload, idle, quarter, latency, double, config, flood, backpressure, reset, ready_reset, directed,
+        flood_window]
 
 
 def main():

@@ -1,7 +1,7 @@
 import pytest
 
 from crystal_model import (
-    CrystalProcessor, anger_bins, config_packet, event_packet, fine_doi, flood_increment,
+    CrystalProcessor, anger_bins, config_packet, event_packet, fine_doi, flood_address, flood_increment,
     likelihood_search, mantissas, peak_channel, process_event, second_peak, shift_of, split,
 )
 
@@ -218,7 +218,7 @@ def test_register_reset_values_and_masks():
     assert processor.push(config_packet(1, tag=0xA5, block=3, ram=2, half=1, word=1)) == [0xC1A5_E801_FFFF_0000]
     assert processor.push(config_packet(1, block=0, word=0))[0] & 0xFFFFFFFF == 0x0080_0FFF
     assert processor.push(config_packet(0, tag=1, block=1, word=0, data=0xFFFF_FFFF_FFFF_FFFF)) == [0xC001_4000_0000_0000]
-    assert processor.push(config_packet(1, block=1, word=0))[0] & 0xFFFFFFFF == 0x00FF_0FFF
+    assert processor.push(config_packet(1, block=1, word=0))[0] & 0xFFFFFFFF == 0x80FF_0FFF
 
 
 def test_reset_restores_registers_and_keeps_memories():
@@ -266,3 +266,117 @@ def test_window_uses_event_energy():
     assert process_event(SPLIT, 0, registers(250, 45, total, total), tables)["window"] == 1
     assert process_event(SPLIT, 0, registers(250, 45, total + 1, 0xFFFF), tables)["window"] == 0
     assert process_event(SPLIT, 0, registers(250, 45, 0, total - 1), tables)["window"] == 0
+
+
+# flood energy gate
+
+def counter(processor, block, energies):
+    x, y = anger_bins(energies)
+    return (processor.flood[block][flood_address(x, y)] >> (16 * (x % 4))) & 0xFFFF
+
+
+def gated_processor(block, flood_window, low, high):
+    processor = loaded_processor()
+    processor.push(config_packet(0, block=block, word=0, data=(flood_window << 31) | (45 << 16) | 250))
+    processor.push(config_packet(0, block=block, word=1, data=(high << 16) | low))
+    return processor
+
+
+def register_zero(processor, block):
+    return processor.push(config_packet(1, block=block, word=0))[0] & 0xFFFFFFFF
+
+
+def test_flood_window_write_and_read_back():
+    processor = CrystalProcessor()
+    assert register_zero(processor, 2) == 0x0080_0FFF
+    processor.push(config_packet(0, block=2, word=0, data=0x8070_012C))
+    assert register_zero(processor, 2) == 0x8070_012C
+    assert register_zero(processor, 1) == 0x0080_0FFF
+    processor.push(config_packet(0, block=2, word=0, data=0x7FFF_FFFF))
+    assert register_zero(processor, 2) == 0x00FF_0FFF
+    processor.push(config_packet(0, block=2, word=0, data=0xFFFF_FFFF_8000_0000))
+    assert register_zero(processor, 2) == 0x8000_0000
+
+
+def test_reset_clears_flood_window():
+    total = sum(SHOULDER)
+    processor = gated_processor(1, 1, total + 1, 0xFFFF)
+    processor.push(event_packet(1, 0, SHOULDER))
+    assert counter(processor, 1, SHOULDER) == 0
+    processor.reset()
+    assert register_zero(processor, 1) == 0x0080_0FFF
+    processor.push(config_packet(0, block=1, word=1, data=(0xFFFF << 16) | (total + 1)))
+    processor.push(event_packet(1, 0, SHOULDER))
+    assert counter(processor, 1, SHOULDER) == 1
+
+
+@pytest.mark.parametrize("low, high, counted", [
+    (2551, 0xFFFF, 0),
+    (2550, 0xFFFF, 1),
+    (0, 2550, 1),
+    (0, 2549, 0),
+    (2550, 2550, 1),
+    (2551, 2549, 0),
+    (2551, 2550, 0),
+    (2550, 2549, 0),
+    (4400, 2000, 0),
+])
+def test_flood_window_edges(low, high, counted):
+    assert sum(SHOULDER) == 2550
+    for flood_window, expected in ((1, counted), (0, 1)):
+        processor = gated_processor(3, flood_window, low, high)
+        beats = processor.push(event_packet(3, 0, SHOULDER))
+        assert (beats[0] >> 49) & 1 == (low <= 2550 <= high)
+        assert counter(processor, 3, SHOULDER) == expected
+
+
+def test_record_does_not_depend_on_flood_window():
+    beats = [gated_processor(0, bit, 3000, 4000).push(event_packet(0, 9, SPLIT)) for bit in (0, 1)]
+    assert beats[0] == beats[1]
+
+
+@pytest.mark.parametrize("low, high, counted", [
+    (4500, 4500, 1),
+    (4501, 0xFFFF, 0),
+    (0, 4499, 0),
+    (2400, 2400, 0),
+    (2100, 2400, 0),
+    (2100, 4499, 0),
+])
+def test_two_crystal_event_gated_by_event_energy(low, high, counted):
+    processor = gated_processor(0, 1, low, high)
+    beats = processor.push(event_packet(0, 0, SPLIT))
+    assert (beats[0] >> 50) & 1 == 1
+    assert (beats[1] >> 16) & 0xFFFF == 2400
+    assert counter(processor, 0, SPLIT) == counted
+
+
+def test_zero_sum_never_counts():
+    for flood_window in (0, 1):
+        processor = gated_processor(2, flood_window, 0, 0xFFFF)
+        processor.push(event_packet(2, 0, [0] * 16))
+        assert processor.flood[2] == [0] * 256
+
+
+def test_flood_window_is_per_block():
+    total = sum(SHOULDER)
+    processor = gated_processor(0, 1, total + 1, 0xFFFF)
+    processor.push(config_packet(0, block=1, word=1, data=(0xFFFF << 16) | (total + 1)))
+    for block in (0, 1):
+        processor.push(event_packet(block, 0, SHOULDER))
+    assert counter(processor, 0, SHOULDER) == 0
+    assert counter(processor, 1, SHOULDER) == 1
+
+
+def test_register_writes_between_events():
+    total = sum(SHOULDER)
+    processor = gated_processor(2, 0, total + 1, 0xFFFF)
+    expected = 0
+    for data, counts in ((0x8070_00FA, 0), (0x0070_00FA, 1), (0x8070_00FA, 0), (0xFFFF_FFFF, 0)):
+        processor.push(config_packet(0, block=2, word=0, data=data))
+        processor.push(event_packet(2, 0, SHOULDER))
+        expected += counts
+        assert counter(processor, 2, SHOULDER) == expected
+    processor.push(config_packet(0, block=2, word=1, data=(total << 16) | total))
+    processor.push(event_packet(2, 0, SHOULDER))
+    assert counter(processor, 2, SHOULDER) == expected + 1

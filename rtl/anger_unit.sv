@@ -11,6 +11,11 @@ module anger_unit
   input  logic [191:0] anger_energy,
   input  logic [15:0] anger_sum,
 
+  // the block registers that gate the flood map
+  input  logic [3:0][15:0] window_low,
+  input  logic [3:0][15:0] window_high,
+  input  logic [3:0] flood_window,
+
   output logic increment_valid,
   output logic [1:0] increment_block,
   output logic [4:0] increment_x,
@@ -85,6 +90,9 @@ module anger_unit
   logic [3:0] quotient_x;
   logic [3:0] quotient_y;
 
+  logic flood_count;
+  logic flood_count_next;
+
   logic [1:0] digit_x;
   logic [1:0] digit_y;
   logic [18:0] next_remainder_x;
@@ -124,11 +132,19 @@ module anger_unit
 
   assign divider_load = numerator_valid || step == 2'd1 || step == 2'd2;
 
+  // flood energy gate: with its block's flood window bit set, an event counts
+  // in the flood map only if its energy lies in the block's window. The
+  // decision is taken from registers when the divider loads and travels with
+  // the block, so that it qualifies the increment at its source register.
+  assign flood_count_next = !flood_window[row_block] ||
+                            (row_total >= window_low[row_block] && row_total <= window_high[row_block]);
+
   clock_gate divider_gate (.clk(clk), .enable(divider_load), .scan_en(scan_en), .gated_clk(divider_clk));
 
   always_ff @(posedge divider_clk) begin
     if (numerator_valid) begin
       block <= row_block;
+      flood_count <= flood_count_next;
       divisor <= {1'b0, row_total, 2'b00} + {2'b00, row_total, 1'b0};
       divisor3 <= {1'b0, row_total, 4'b0000} + {4'b0000, row_total, 1'b0};
       remainder_x <= 19'(numerator_x);
@@ -162,7 +178,7 @@ module anger_unit
     end else if (step != 2'd0) begin
       step_next = step + 2'd1;
     end
-    increment_valid_next = step == 2'd3;
+    increment_valid_next = step == 2'd3 && flood_count;
   end
 
   assign busy = numerator_valid || step != 2'd0 || increment_valid;

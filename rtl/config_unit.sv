@@ -17,6 +17,7 @@ module config_unit
   output logic [3:0][7:0] doi_threshold,
   output logic [3:0][15:0] window_low,
   output logic [3:0][15:0] window_high,
+  output logic [3:0] flood_window,
 
   output logic table_request,
   output logic table_write,
@@ -221,6 +222,7 @@ module config_unit
   for (genvar b = 0; b < 4; b++) begin : registers
     logic [11:0] scatter;
     logic [7:0] doi;
+    logic flood;
     logic [15:0] low;
     logic [15:0] high;
 
@@ -234,9 +236,11 @@ module config_unit
       if (!core_rst_n) begin
         scatter <= 12'hFFF;
         doi <= 8'h80;
+        flood <= 1'b0;
       end else begin
         scatter <= held_data[11:0];
         doi <= held_data[23:16];
+        flood <= held_data[31];
       end
     end
 
@@ -252,12 +256,14 @@ module config_unit
 
     assign scatter_threshold[b] = scatter;
     assign doi_threshold[b] = doi;
+    assign flood_window[b] = flood;
     assign window_low[b] = low;
     assign window_high[b] = high;
   end
 
   // response
-  assign register_value = word[0] ? {window_high[block], window_low[block]} : {8'd0, doi_threshold[block], 4'd0, scatter_threshold[block]};
+  assign register_value = word[0] ? {window_high[block], window_low[block]} :
+                          {flood_window[block], 7'd0, doi_threshold[block], 4'd0, scatter_threshold[block]};
   assign table_word = table_read_data[64 * ram +: 64];
   assign flood_word = flood_access_read_data[block];
 

@@ -35,6 +35,7 @@ module crystal_processor
   logic [3:0][7:0] doi_threshold;
   logic [3:0][15:0] window_low;
   logic [3:0][15:0] window_high;
+  logic [3:0] flood_window;
 
   logic anger_valid;
   logic anger_ready;
@@ -178,6 +179,9 @@ module crystal_processor
     .anger_block(anger_block),
     .anger_energy(anger_energy),
     .anger_sum(anger_sum),
+    .window_low(window_low),
+    .window_high(window_high),
+    .flood_window(flood_window),
     .increment_valid(increment_valid),
     .increment_block(increment_block),
     .increment_x(increment_x),
@@ -296,6 +300,7 @@ module crystal_processor
     .doi_threshold(doi_threshold),
     .window_low(window_low),
     .window_high(window_high),
+    .flood_window(flood_window),
     .table_request(config_table_request),
     .table_write(config_table_write),
     .table_select(config_table_select),

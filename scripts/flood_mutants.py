@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Named mutants of the flood energy gate in a patched copy of the design, each of which a bench run must kill."""
+"""Named mutants of the flood energy gate, each of which a bench run must kill."""
 
 import argparse
 import concurrent.futures
@@ -16,7 +16,7 @@ ROOT = Path(__file__).resolve().parent.parent
 ANGER = "rtl/anger_unit.sv"
 CONFIG = "rtl/config_unit.sv"
 
-# name: (file, text of the patched RTL, replacement)
+# name: (file, text of the RTL, replacement)
 MUTANTS = {
     "gate_removed": (ANGER, "increment_valid_next = step == 2'd3 && flood_count;",
                      "increment_valid_next = step == 2'd3;"),
@@ -69,9 +69,9 @@ def copy_sources(design, source, work, name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--source", default=str(ROOT / "build" / "flood_window" / "source"),
-                        help="patched copy holding design.json, rtl/, tb/ and tests/cases")
-    parser.add_argument("--work", default=str(ROOT / "build" / "flood_window" / "mutants"))
+    parser.add_argument("--source", default=str(ROOT),
+                        help="copy of the design holding design.json, rtl/, tb/ and tests/cases (default the repository)")
+    parser.add_argument("--work", default=str(ROOT / "build" / "flood_mutants"))
     parser.add_argument("--threads", type=int, default=4)
     parser.add_argument("--runs", nargs="+", help="bench runs by +test name, every run of design.json by default")
     args = parser.parse_args()

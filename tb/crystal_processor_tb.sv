@@ -1,5 +1,10 @@
 `timescale 1ns/1ps
 
+// the case folder, from the root of the copy that holds the bench
+`ifndef CASES_DIR
+`define CASES_DIR "tests/cases/"
+`endif
+
 module crystal_processor_tb;
 
   localparam int MAX_PACKETS = 16384;
@@ -74,6 +79,7 @@ module crystal_processor_tb;
   string test_name;
   real period_ns;
   bit is_workload, is_idle, is_quarter, is_latency, is_double, is_backpressure, is_reset, is_ready_reset;
+  bit is_flood_window;
   bit scrambles_idle_data;
 
   int edge_count;
@@ -123,6 +129,10 @@ module crystal_processor_tb;
   int reopen_edge;
   int reopen_count;
   bit busy_reset_seen;
+
+  // flood_window run
+  int tail_start;
+  int busy_resets;
 
   // idle run
   int idle_packet;
@@ -216,7 +226,7 @@ module crystal_processor_tb;
     int packet_lines, beat_lines, alternate_lines, length_lines;
     int beat;
 
-    base = {"tests/cases/", test_name};
+    base = {`CASES_DIR, test_name};
     length_lines = count_lines({base, ".len.hex"});
     packet_lines = count_lines({base, ".in.hex"});
     beat_lines = count_lines({base, ".out.hex"});
@@ -445,6 +455,29 @@ module crystal_processor_tb;
       end
   endtask
 
+  // cut at a random event of the segment's closing run of events, once every
+  // beat before that run has left
+  task automatic plan_tail_cut();
+    int first, last, length;
+    if (segment == segment_total - 1) return;
+    first = segment_packet_start[segment];
+    last = segment_packet_start[segment + 1];
+    tail_start = last;
+    while (tail_start > first && packet_type(tail_start - 1) == 4'd1) tail_start--;
+    length = last - tail_start;
+    if (length < 8) begin
+      fail($sformatf("segment %0d ends with %0d events, too few to cut in", segment, length));
+      return;
+    end
+    cut_trigger_packet = tail_start + length / 4 + int'(next_random() % (length / 2));
+  endtask
+
+  task automatic consider_tail_cut();
+    if (segment < 0 || segment >= segment_total - 1 || reset_pending || reset_active) return;
+    if (next_packet >= cut_trigger_packet && next_beat >= packet_beat_start[tail_start])
+      request_reset(1 + int'(next_random() % 2), segment == 0 ? 3 : 4 + int'(next_random() % 9));
+  endtask
+
   // in_valid stays low until in_ready has been high for two cycles, then a
   // reset of the minimum length
   task automatic consider_ready_cut();
@@ -483,6 +516,12 @@ module crystal_processor_tb;
                  packet_beat_start[fall_packet] - fall_beat);
         if (packet_beat_start[fall_packet] > fall_beat) busy_reset_seen = 1;
       end
+      if (is_flood_window) begin
+        $display("reset %0d came after %0d of the closing %0d events, %0d beats due", reset_count,
+                 fall_packet - tail_start, segment_packet_start[segment + 1] - tail_start,
+                 packet_beat_start[fall_packet] - fall_beat);
+        if (packet_beat_start[fall_packet] > fall_beat) busy_resets++;
+      end
     end
     segment++;
     if (segment >= segment_total) fail("reset beyond the last segment");
@@ -500,6 +539,7 @@ module crystal_processor_tb;
     end
     if (is_reset) plan_cut();
     if (is_ready_reset) plan_ready_cut();
+    if (is_flood_window) plan_tail_cut();
   endtask
 
   task automatic accept_packet();
@@ -651,6 +691,7 @@ module crystal_processor_tb;
 
     if (is_reset) consider_cut();
     if (is_ready_reset) consider_ready_cut();
+    if (is_flood_window) consider_tail_cut();
 
     if (segment < 0) out_ready = 1'b1;
     else if (hold_output) out_ready = 1'b0;
@@ -746,6 +787,11 @@ module crystal_processor_tb;
       if (!minimum_reset_seen || !long_reset_seen) fail("resets did not cover both the minimum and a longer length");
     end
 
+    if (is_flood_window) begin
+      if (busy_resets != reset_count) fail("a reset came with no records due");
+      if (!minimum_reset_seen || !long_reset_seen) fail("resets did not cover both the minimum and a longer length");
+    end
+
     if (is_ready_reset) begin
       $display("%0d of %0d releases took a packet at R + 4", reopen_count, reset_count + 1);
       if (reopen_count != reset_count + 1) fail("a release without a packet taken at R + 4");
@@ -800,6 +846,8 @@ module crystal_processor_tb;
     reopen_edge = -1;
     reopen_count = 0;
     busy_reset_seen = 0;
+    tail_start = 0;
+    busy_resets = 0;
     idle_packet = -1;
     idle_state = 0;
     idle_end = 0;
@@ -836,15 +884,17 @@ module crystal_processor_tb;
     is_backpressure = test_name == "backpressure";
     is_reset = test_name == "reset";
     is_ready_reset = test_name == "ready_reset";
+    is_flood_window = test_name == "flood_window";
     scrambles_idle_data = is_quarter || is_latency;
     if (!(is_workload || is_idle || is_quarter || is_latency || is_double || is_backpressure || is_reset ||
-          is_ready_reset ||
+          is_ready_reset || is_flood_window ||
           test_name == "config" || test_name == "flood" || test_name == "directed"))
       fail({"unknown run ", test_name});
 
     load_cases();
-    if (!is_reset && !is_ready_reset && segment_total != 1)
+    if (!is_reset && !is_ready_reset && !is_flood_window && segment_total != 1)
       fail($sformatf("run %s has %0d segments", test_name, segment_total));
+    if (is_flood_window && segment_total < 3) fail("the flood_window run needs at least three segments");
     if (is_ready_reset && segment_total < 2) fail("the ready_reset run needs at least two segments");
     if (is_reset && segment_total < 3) fail("the reset run needs at least three segments");
     if (is_idle && !failed) begin
