@@ -156,19 +156,26 @@ needs.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the reset mutants, the model's unit tests, the same for the flood window copy with its own mutants, the flow through global placement with its checks, the early sign-off and the floorplan check |
+| `make ci` | The landing checks: sign-off of lock, design, bench, coverage and mutants, the model's unit tests, the reset mutants and the flood window mutants, the flow through global placement with its checks, the early sign-off and the floorplan check |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make route`, `make eco`, `make finish` | Flow stages, each saving a database under `build/crystal_processor/`; `make eco` repairs the routed database in `ECO_ROUNDS` rounds (2) |
-| `make signoff` | The whole flow of release 1.0 and the flood window ECO on it, the sign-off command on both layouts and the project's own checks of both |
-| `make flood_window_source`, `make flood_window_synth` | Applies `eco/flood_window.patch` to a copy of the design in `build/flood_window/source/` (fails unless it applies exactly), regenerates its cases and writes `build/flood_window/design.json` for the sign-off; a full synthesis of the patched RTL |
-| `make flood_window_edit`, `make flood_window_eco`, `make flood_window_finish` | The ECO on release 1.0's final database: the edit (`flow/flood_window.tcl`, with the cones from `scripts/eco_cones.py`), the two repair rounds of `flow/eco.tcl`, and the finish, under `build/flood_window/` |
-| `make flood_window_bench`, `make flood_window_verify`, `make flood_window_model_test`, `make flood_mutants` | Sign-off of lock, design and bench (and coverage and mutants) of the patched copy, its model's unit tests, and 14 named mutants of the new logic, each of which the patched bench must kill |
-| `make flood_window_checks` | The project's checks of the ECO'd layout: four-state reset, gated flops, power ratios, scan shift against the ECO's chain report, insertion delay and skew, utilization and layers, cell growth and every view |
+| `make signoff` | The whole flow of the tree's design, the sign-off command on its layout and the project's own checks |
+| `make flood_mutants` | 14 named mutants of the flood energy gate, each of which a bench run must kill |
+| `make release_rebuild RELEASE=1.0` or `RELEASE=1.1` | Extracts the release's commit (release 1.0.1's, 87db7a9, for release 1.0's layout; 2a58098 for release 1.1) with `git archive` into `build/releases/RELEASE/` and runs that commit's `make signoff SIGNOFF_ARGS=--release` there (`RELEASE_SIGNOFF_ARGS` to change); not run in CI |
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the clock power split and the power by unit, the share of gated flops, the four-state reset check and the scan shift simulation |
 | `make timing_table`, `make cell_growth` | Setup and hold by mode and corner of a routed database, and the cells added from synthesis to the final layout by class |
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
 | `make views` | The hand-off views of the final layout in `build/crystal_processor/views/`, each read back and checked against the final database |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
 | `make reset_mutants` | Builds the bench on the RTL and on three copies whose input-stage control-gate enable lacks `!port_rst_n`, `!core_rst_n` or both, and runs `ready_reset` and `reset` on each; proves the copy without `!core_rst_n` equivalent to the RTL in the top's reset connection; fails unless the RTL passes, the other two copies fail a run and the proof holds |
+
+An earlier release is rebuilt from its own commit, since the tree now holds
+release 1.2's implementation: `make release_rebuild RELEASE=1.1 THREADS=8`
+takes about five hours and leaves that release's databases, sign-off reports
+and views under `build/releases/1.1/build/`. The sign-off command finds no
+lock beside the extracted copy and reports its `lock` group as not applicable
+there (seen with `--only lock` on release 1.1's files); every other group and
+project check gives that release's verdict. This target has not
+been run to its end from this checkout.
 
 The sign-off of the project is the installed `signoff` command, which this
 repository needs and does not contain. It is configured in
