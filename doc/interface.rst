@@ -357,7 +357,7 @@ read as 0.
      - 31
      - flood window
      - 0
-     - Release 1.1 on. When 1, the block's flood map counts only events inside the window
+     - When 1, the block's flood map counts only events inside the window (section Memories)
    * - 1
      - 15:0
      - window low
@@ -370,8 +370,7 @@ read as 0.
      - Highest event energy inside the window
 
 With the reset values no event is split, since no 12-bit energy lies above
-0xFFF. In release 1.0 bit 31 of register 0 is not implemented, so it is
-ignored on a write and reads as 0.
+0xFFF.
 
 Memories
 --------
@@ -410,9 +409,9 @@ above zero and either condition below holds:
   high, with E the whole event's energy for single-crystal and two-crystal
   events alike).
 
-With the bit at 0 every event with E above zero is counted, as in release
-1.0. With the bit at 1 and window low above window high no event is counted.
-The bit changes no record.
+With the bit at 0 every event with E above zero is counted. With the bit at
+1 and window low above window high no event is counted. The bit changes no
+record.
 
 Ordering
 --------
@@ -494,3 +493,12 @@ enable registers are scan flops and hold pattern bits after a shift, so
 ``rst_n`` must be held low for at least three clock edges while ``test_mode``
 is still high, and stay low until ``test_mode`` has fallen. Leaving scan test
 without that reset can write one word of each SRAM.
+
+Releases
+--------
+
+Releases 1.0 and 1.0.1 do not implement the flood window bit. Bit 31 of
+register 0 is ignored on a write and reads as 0, and every event with an
+energy above zero is counted. Release 1.1 added the bit. Ports, packets,
+beats, the other register fields and the ordering and reset rules are the
+same in every release.

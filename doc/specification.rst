@@ -12,8 +12,7 @@ The block is one flat hardened macro in IHP SG13G2, clocked at 140 MHz
 (7.14 ns), with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports, packet
 and beat formats, registers and ordering rules are in the interface manual.
 This document defines the arithmetic, the pipeline, the memories, clocking,
-reset, the floorplan and the power grid, and the flood energy gate of release
-1.1 with the ECO that adds it to release 1.0's layout.
+reset, the floorplan and the power grid.
 
 Event processing
 ----------------
@@ -99,10 +98,10 @@ Anger position and flood map
 For every event with E above zero, the Anger numerators are
 NX = sum of e[c] (c mod 4) and NY = sum of e[c] (c / 4). The X bin is
 min(31, floor(32 NX / (3 E))), and the Y bin likewise from NY. Both use the
-whole event, also for a two-crystal event. The event increments counter
-(X, Y) of its block's flood map, which stops at 0xFFFF. From release 1.1 on,
-a block whose flood window bit is 1 counts only events with a window flag of 1
-(section Flood energy gate).
+whole event, also for a two-crystal event. When the block's flood window bit
+is 0, the event increments counter (X, Y) of its block's flood map, which
+stops at 0xFFFF. When the bit is 1, only an event with a window flag of 1
+does (section Flood energy gate).
 
 Pipeline
 --------
@@ -154,7 +153,7 @@ Latency counts from the edge of the input transfer to the edge after which
      - Sum, peak, mantissas, local peaks and second peak, DOI class, scatter split and sub-event normalization
    * - Anger unit
      - ``anger_unit``
-     - Row terms, numerators and two iterative radix-4 dividers, one event every third cycle, and the flood energy gate from release 1.1 on
+     - Row terms, numerators and two iterative radix-4 dividers, one event every third cycle, and the flood energy gate
    * - Event queue
      - ``event_queue``
      - Two entries between the front end and the engine
@@ -195,6 +194,71 @@ beat leaves on ``out_data``. A record in the engine or the result stage is
 therefore always counted, and a scan never stalls on a full queue. When
 ``out_ready`` stays low the queue fills, the engine stops starting scans, the
 event queue and the front end fill, and ``in_ready`` falls.
+
+Flood energy gate
+~~~~~~~~~~~~~~~~~
+
+Each block has a flood window bit, bit 31 of its register 0, which restricts
+the block's flood map to events inside its energy window. The Anger unit
+decides whether an event is counted at the edge where its dividers load the
+event (``numerator_valid`` high), and takes the decision from registers only:
+
+* the event energy E, held in ``row_total``,
+* the block's ``window_low`` and ``window_high``, selected by ``row_block``,
+* the block's ``flood_window`` bit.
+
+The event is counted when ``flood_window`` is 0, or when
+``window_low`` <= E <= ``window_high``. This is the comparison that gives the
+record's window flag in the front end (section Energy window), on the same
+energy and the same registers, since a configuration packet runs only with
+the datapath drained. Zero-sum events do not reach the Anger unit and are
+never counted.
+
+The decision is stored in ``flood_count``, which loads with the divider's
+``block`` register and travels with it through the division. It qualifies
+the increment at its source register: at the end of ``step`` 3,
+``increment_valid`` is set only when ``flood_count`` is 1. An event that is
+not counted still takes the dividers for its three cycles and still loads the
+increment's block and bin registers, so the Anger unit's throughput does not
+depend on the bit, but the flood unit sees no increment. No logic level is
+added on the increment wires that run from the Anger unit to the flood
+channels. The control gate of the Anger unit needs no enable term for the
+gate, because ``increment_valid`` can rise only while ``step`` is 3.
+
+The gate is a 4:1 select of the window registers, two 16-bit comparisons and a
+few gates. It adds 180 cells to the synthesized netlist, five of them flops
+(34,574 cells against release 1.0's 34,394, run ``release-1.1``). A read of
+register 0 returns the block's bit in bit 31.
+
+.. list-table:: Flops of the flood energy gate
+   :header-rows: 1
+
+   * - Flops
+     - Module
+     - Clock gate
+     - Reset
+   * - ``registers[b].flood``, one for each block b
+     - ``config_unit``
+     - ``registers[b].threshold_gate``, the register-0 gate of the block
+     - 0
+   * - ``flood_count``
+     - ``anger_unit``
+     - ``divider_gate``
+     - none, loaded with each event
+
+The bench run ``flood_window`` writes and reads back the bit beside the other
+fields of register 0, and counts events at both edges of the window and just
+outside them in every block, with the bit at 1 and at 0. It sends two-crystal
+events under windows placed at their sub-event energies, where only the whole
+event's energy may decide the count, sends groups of counted and gated events
+back to back on one flood word in every order, and interleaves blocks with
+different bits and windows. Register writes between events, zero-sum events
+and random traffic follow, and two resets in mid-traffic with the bit at 1,
+after which the bit must read 0 and every event must be counted under a narrow
+window. ``make flood_mutants`` builds the bench on 14 named mutants of the
+gate (in the decision, its timing, its block select, the window edges, the
+read-back, the write and the reset value) and fails unless a bench run kills
+every one of them. It runs in ``make ci`` and in ``make signoff``.
 
 Memories
 --------
@@ -509,100 +573,70 @@ included). The late arrivals at the slow corner span 2.136 to 2.444 ns (skew
 0.307 ns) at the tree stage, and 1.932 to 2.406 ns (skew 0.474 ns) on the
 final layout with its SPEF.
 
+Release history
+---------------
+
+Release 1.0 is the layout of commit d5fa7c4 (run ``route-7``), from the RTL
+frozen at commit c448a72. Release 1.0.1 (commit 87db7a9, run ``route-9``)
+keeps that layout and adds a late and an early timing model for each corner
+and mode, and the bench run ``ready_reset``. Release 1.1 adds the flood
+energy gate to release 1.0's layout as a functional ECO. Release 1.2 is a new
+implementation of release 1.1's function by the whole flow from the RTL,
+which holds the gate, with the same outline and pins.
+
 Release 1.1
------------
+~~~~~~~~~~~
 
-Release 1.1 adds the flood energy gate, one bit per block in register 0 that
-restricts the block's flood map to events inside its energy window. The bit
-and the counting rule are given in the interface manual, sections Registers
-and Memories. Records, latency and throughput are those of release 1.0.
+Release 1.1 (commit 2a58098, run ``release-1.1``) was made as a functional ECO
+on the final database of release 1.0, after both repair rounds and fill, and
+the layout was not placed again. Records, latency and throughput are those of
+release 1.0. At that commit the RTL change was a patch that make applied to
+a copy of the design, with the copy's own model, bench and cases, and a full
+synthesis of the patched copy was the reference for equivalence. Release
+1.0's RTL, bench and constraints were unchanged, so release 1.0 still rebuilt
+byte for byte. The ECO ran in this order:
 
-Flood energy gate
-~~~~~~~~~~~~~~~~~
-
-The Anger unit decides whether an event is counted at the edge where its
-dividers load the event (``numerator_valid`` high), and takes the decision
-from registers only:
-
-* the event energy E, held in ``row_total``,
-* the block's ``window_low`` and ``window_high``, selected by ``row_block``,
-* the block's ``flood_window`` bit.
-
-The event is counted when ``flood_window`` is 0, or when
-``window_low`` <= E <= ``window_high``. This is the comparison that gives the
-record's window flag (section Energy window), on the same energy and the same
-registers, since a configuration packet runs only with the datapath drained.
-Zero-sum events do not reach the Anger unit and are not counted whatever the
-bit.
-
-The decision is stored in ``flood_count``, which loads with the divider's
-``block`` register and travels with it through the division. It qualifies the
-increment at its source register, where ``increment_valid`` is set at the end
-of ``step`` 3 only when ``flood_count`` is 1. The block and bin registers of
-the increment still load, and the event still takes the dividers for its three
-cycles, but the flood unit sees no increment. No logic level is added on the
-increment wires that run from the Anger unit to the flood channels. The
-control gate of the Anger unit keeps its enable terms, because
-``increment_valid`` can still rise only while ``step`` is 3.
-
-The new logic is a 4:1 select of the window registers, two 16-bit comparisons
-and a few gates, about 150 cells. A register read of register 0 returns the
-block's bit in bit 31.
-
-.. list-table:: Flops of the flood energy gate
-   :header-rows: 1
-
-   * - Flops
-     - Module
-     - Clock gate
-     - Reset
-   * - ``registers[b].flood``, one for each block b
-     - ``config_unit``
-     - ``registers[b].threshold_gate``, the register-0 gate of the block
-     - 0
-   * - ``flood_count``
-     - ``anger_unit``
-     - ``divider_gate``
-     - none, loaded with each event
-
-ECO of release 1.0's layout
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-Release 1.1 is made as a functional ECO on the final database of release 1.0,
-after both repair rounds and fill, and the layout is not placed again.
-Release 1.0's RTL, bench and constraints are unchanged, and its flow gives the
-same databases, so release 1.0 still rebuilds byte for byte. The RTL change is
-a patch that make applies to a copy of the design, and a full synthesis of the
-patched copy is the reference for equivalence. The ECO runs in this order:
-
-#. The new cells are inserted, with every existing instance, pin and net that
-   they connect to found by query. They are the logic cones, in the patched
+#. The new cells were inserted, with every existing instance, pin and net that
+   they connect to found by query. They were the logic cones, in the patched
    synthesis, of the five new flops, of the next state of
    ``increment_valid`` and of ``response_data[31]``, the read-back bit, which
    end at flops, SRAM pins, ports behind their port buffers and the core
    reset net. The old drivers of the two changed signals, and the cells that
-   only they fed, are removed.
-#. They are placed in free sites next to their fan-in and fan-out. Only filler
-   cells are removed to make room.
-#. The clock pin of each new flop goes on the nearest leaf net of its bank's
+   only they fed, were removed.
+#. They were placed in free sites next to their fan-in and fan-out. Only
+   filler cells were removed to make room.
+#. The clock pin of each new flop went on the nearest leaf net of its bank's
    clock tree that drives fewer than eight sinks, or on a new leaf buffer
-   beside an existing one. It is never connected to the gate's output net,
+   beside an existing one. It was never connected to the gate's output net,
    which is the root of the gate's own tree and would clock the flop about
    1.1 ns ahead of its bank.
-#. The five new flops become scan flops. In release 1.0 chains 0 to 3 hold
+#. The five new flops became scan flops. In release 1.0 chains 0 to 3 hold
    853 flops and chains 4 to 7 hold 852 (run ``route-7``), so one new flop
-   goes to each of chains 4 to 7 and the fifth to the nearest chain, which
-   keeps every chain within one flop of the others. The ECO writes its own
-   chain report, and the scan shift check traces the chains against it.
-#. The cells of the clock tree are held in place for the rest of the ECO.
-#. The touched nets are routed and repaired as in the repair rounds of the
-   layout flow. Every net at an SRAM or port pin is rerouted with them,
+   went to each of chains 4 to 7 and the fifth to the nearest chain, which
+   kept every chain within one flop of the others. The ECO wrote its own
+   chain report, and the scan shift check traced the chains against it.
+#. The cells of the clock tree were held in place for the rest of the ECO.
+#. The touched nets were routed and repaired as in the repair rounds of the
+   layout flow. Every net at an SRAM or port pin was rerouted with them,
    because the router cannot read back its own off-grid jogs at those pins
-   (DRT-1010). These are about 3,100 nets (3,112 in run ``antenna-1``), the
-   SRAM read nets among them, so setup and hold are repaired on everything
+   (DRT-1010). These were about 3,100 nets (3,112 in run ``antenna-1``), the
+   SRAM read nets among them, so setup and hold were repaired on everything
    that the rerouting moved, not only on the new logic.
-#. Filler cells are placed again and the GDS is written.
+#. Filler cells were placed again and the GDS was written.
 
-The ECO'd layout has its own sign-off configuration with the block's limits.
-Its goals on the cells added and the nets rerouted are set from a trial of
-the ECO on release 1.0's final database.
+The ECO'd layout had its own sign-off configuration with the block's limits,
+a frozen table that kept ports, pins, pin order, outline and the clock tree
+but for the five new flops, and goals on the cells added, removed, resized
+and moved and the nets rerouted, set from the trial ECO of run ``flood-1``.
+Run ``release-1.1`` built release 1.0's layout and the ECO on it from a clean
+checkout, equal to ``route-7``'s and ``flood-2``'s byte for byte, gave
+SIGNOFF PASS for both and passed every project check on both.
+
+Commit a40f8ad moved the gate into the RTL, the model, the bench and the
+cases, and removed the ECO's stages, sign-off configuration and checks from
+make. The synthesis of that RTL equals the patched synthesis of run
+``release-1.1`` byte for byte (sha256 1be2237d9d04743d). ``make release_rebuild
+RELEASE=1.1`` rebuilds release 1.1 by running the ``make signoff`` of commit
+2a58098 in a copy of that commit under ``build/releases/1.1/``, and
+``RELEASE=1.0`` does the same for release 1.0 from the commit of release
+1.0.1. Neither has a run record yet.
