@@ -315,8 +315,8 @@ Findings on release 1.1
 
 The plan of release 1.1, the flood energy gate made as a functional ECO on
 release 1.0's final layout, was reviewed in the same way. The gate's function
-is given in the specification, section Release 1.1, and the findings concern
-the ECO. The review of the plan numbers them 14 to 16; here they follow the
+is given in the specification, section Flood energy gate, and the findings
+concern the ECO. The review of the plan numbers them 14 to 16; here they follow the
 rows above as 24 to 26.
 
 .. list-table::

@@ -38,11 +38,12 @@ What changed for the chip, from that run's views:
 - Power at full load at the typical corner is 31.97 mW (release 1.0: 31.90),
   with idle at 4.8% and quarter rate at 33.8% of it.
 
-``make views`` with the flood window build writes release 1.1's views into
-``build/flood_window/views/`` (``make flood_window_checks`` runs it with
-``BUILD`` set to that build), with the names and checks of the table of
-hand-off views below; every check passed in ``release-1.1``. The other
-figures of this note are release 1.0's unless a figure names release 1.1.
+Release 1.1's views were written by ``make signoff`` at its commit into
+``build/flood_window/views/``, with the names and checks of the table of
+hand-off views below; every check passed in ``release-1.1``. ``make
+release_rebuild RELEASE=1.1`` writes them again from that commit, under
+``build/releases/1.1/``. The other figures of this note are release 1.0's
+unless a figure names release 1.1.
 
 Outline and pins
 ----------------
