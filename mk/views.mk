@@ -9,7 +9,7 @@ VIEW_LIBS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),\
 VIEW_FILES := $(addprefix $(VIEWS)/$(DESIGN),.gds .lef .v _pg.v $(VIEW_CORNERS:%=_%.spef) \
   $(VIEW_MODES:%=_%.sdc)) $(VIEW_LIBS)
 
-.PHONY: views view_checks
+.PHONY: views view_checks pin_check
 
 views: view_checks
 
@@ -45,6 +45,15 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_SOURCE).odb $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)
 	@mkdir -p $(@D)/log
 	VIEW=sdc MODE=$* $(OPENROAD) -log $(@D)/log/sdc_$*.log flow/views.tcl
 
+# outline, pins, pin shapes and pin order against release 1.1's; like the other checks
+# it builds nothing, so a missing LEF fails
+RELEASE_PINS := doc/release_1.1_pins.txt
+PIN_CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
+PIN_CHECK = $(PYTHON) scripts/lef_pins.py check --table $(RELEASE_PINS) --lef
+
+pin_check:
+	$(PIN_CHECK) $(PIN_CHECK_LEF)
+
 # every check runs, and the target fails if any of them failed
 CHECK_VIEWS = $(OPENROAD) -log $(VIEWS)/log/check_$(1).log scripts/check_views.tcl || failed="$$failed $(1)";
 
@@ -62,5 +71,7 @@ view_checks: $(VIEW_FILES)
 	  CHECK=sdc MODE=$(mode) $(call CHECK_VIEWS,sdc_$(mode))) \
 	$(PYTHON_EXE) scripts/check_gds.py --gds $(VIEWS)/$(DESIGN).gds --def $(VIEW_SOURCE).def \
 	  > $(VIEWS)/log/check_gds.log 2>&1 || failed="$$failed gds"; cat $(VIEWS)/log/check_gds.log; \
+	$(PIN_CHECK) $(VIEWS)/$(DESIGN).lef > $(VIEWS)/log/check_pins.log 2>&1 || failed="$$failed pins"; \
+	cat $(VIEWS)/log/check_pins.log; \
 	if [ -n "$$failed" ]; then echo "FAIL views:$$failed"; exit 1; fi; \
 	echo "PASS views: every check"

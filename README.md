@@ -166,7 +166,7 @@ needs.
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the clock power split and the power by unit, the share of gated flops, the four-state reset check and the scan shift simulation |
 | `make timing_table`, `make cell_growth` | Setup and hold by mode and corner of a routed database, and the cells added from synthesis to the final layout by class |
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
-| `make views` | The hand-off views of the final layout in `build/crystal_processor/views/`, each read back and checked against the final database |
+| `make views`, `make pin_check` | The hand-off views of the final layout in `build/crystal_processor/views/`, each read back and checked against the final database, and a check that the LEF keeps release 1.1's outline, pins, pin shapes and pin order (antenna areas aside) as listed in `doc/release_1.1_pins.txt`, which `scripts/lef_pins.py table` wrote from release 1.1's LEF. `make pin_check` runs that check alone, on `PIN_CHECK_LEF` if it is given |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
 | `make reset_mutants` | Builds the bench on the RTL and on three copies whose input-stage control-gate enable lacks `!port_rst_n`, `!core_rst_n` or both, and runs `ready_reset` and `reset` on each; proves the copy without `!core_rst_n` equivalent to the RTL in the top's reset connection; fails unless the RTL passes, the other two copies fail a run and the proof holds |
 
