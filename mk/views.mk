@@ -45,8 +45,8 @@ $(VIEWS)/$(DESIGN)_%.sdc: $(VIEW_SOURCE).odb $(VIEW_CORNERS:%=$(VIEWS)/$(DESIGN)
 	@mkdir -p $(@D)/log
 	VIEW=sdc MODE=$* $(OPENROAD) -log $(@D)/log/sdc_$*.log flow/views.tcl
 
-# outline, pins, pin shapes and pin order against release 1.1's; like the other checks
-# it builds nothing, so a missing LEF fails
+# the LEF against release 1.1's outline, pins, pin shapes and pin order. Like the other
+# checks it builds nothing, so a missing LEF fails
 RELEASE_PINS := doc/release_1.1_pins.txt
 PIN_CHECK_LEF ?= $(VIEWS)/$(DESIGN).lef
 PIN_CHECK = $(PYTHON) scripts/lef_pins.py check --table $(RELEASE_PINS) --lef
