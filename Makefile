@@ -44,7 +44,8 @@ $(BUILD)/synth/$(DESIGN).v: $(BUILD)/synth/inputs.sha
 # floorplan, scan flops and power grid
 floorplan: $(BUILD)/floorplan/$(DESIGN).odb
 
-$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/scan.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/floorplan/inputs.sha: $(BUILD)/synth/$(DESIGN).v flow/floorplan.tcl flow/scan.tcl doc/release_1.1_pins.txt \
+    $(SETUP) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha

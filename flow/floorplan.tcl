@@ -142,8 +142,7 @@ foreach {name box pattern} $fences {
 }
 
 # pins
-constrain_pins
-place_pins -hor_layers Metal3 -ver_layers Metal2
+place_kept_pins $root/doc/release_1.1_pins.txt
 
 # power grid: Metal1 rails and TopMetal1 straps, which are the block's supply pins;
 # Metal5 straps over each SRAM cross its Metal4 supply pins

@@ -8,11 +8,8 @@ if {$step eq "global"} {
   read_stage floorplan
   read_constraints
 
-  # pins follow the cells, then the cells follow the pins; timing only weights the
-  # nets here, since buffers that the resizer would add join no fence and pile up
-  global_placement -skip_io -density $density
-  constrain_pins
-  place_pins -hor_layers Metal3 -ver_layers Metal2
+  # timing only weights the nets here, since buffers that the resizer would add
+  # join no fence and pile up
   global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
   stitch_scan_chains 8
 

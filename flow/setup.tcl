@@ -265,32 +265,44 @@ proc middle_gap {} {
   list [microns $low] [microns $high]
 }
 
-# stream pins on the west and east edges within the logic band, the rest in the
-# south middle gap with clk fixed at the middle of the edge
-proc constrain_pins {} {
+# signal pins where release 1.1 has them, from its pin table, so that nothing
+# changes for the chip; the supply pins come from the power grid
+proc place_kept_pins {table} {
   set block [ord::get_db_block]
-  lassign [logic_band] low high
-  lassign [middle_gap] gap_low gap_high
-  set west {}
-  set east {}
-  set south {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} continue
-    set name [$bterm getName]
-    switch -glob $name {
-      clk {}
-      in_* {lappend west $name}
-      out_* {lappend east $name}
-      default {lappend south $name}
+  set tech [ord::get_db_tech]
+  set dbu [$block getDbUnitsPerMicron]
+  set stream [open $table]
+  set lines [split [read $stream] \n]
+  close $stream
+  set bterm ""
+  set placed {}
+  foreach line $lines {
+    if {[regexp {^pin (\S+) (\S+) (\S+)$} $line -> name direction use]} {
+      set bterm ""
+      if {$use in {POWER GROUND}} continue
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 50 "Pin $name of the pin table is not a port of the netlist."
+      }
+      foreach bpin [$bterm getBPins] {
+        odb::dbBPin_destroy $bpin
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      dict set placed $name 1
+    } elseif {[regexp {^  port \d+ (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> layer x0 y0 x1 y1]} {
+      if {$bterm eq ""} continue
+      set shape [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+      odb::dbBox_create $bpin [$tech findLayer $layer] {*}$shape
+      $bpin setPlacementStatus FIRM
+    } elseif {![regexp {^(#|macro |class |foreign |origin |size |symmetry |$)} $line]} {
+      utl::error FLW 51 "Unread line in the pin table: $line"
     }
   }
-  set_io_pin_constraint -pin_names $west -region left:[expr {$low + 5}]-[expr {$high - 5}]
-  set_io_pin_constraint -pin_names $east -region right:[expr {$low + 5}]-[expr {$high - 5}]
-  set_io_pin_constraint -pin_names $south -region bottom:[expr {$gap_low + 10}]-[expr {$gap_high - 10}]
-  set die [$block getDieArea]
-  set middle [expr {round(([microns [$die xMin]] + [microns [$die xMax]]) / 2 / 0.48) * 0.48}]
-  place_pin -pin_name clk -layer Metal2 -location [list $middle [microns [$die yMin]]] \
-    -pin_size {0.4 1.0} -force_to_die_boundary
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND} || [dict exists $placed [$bterm getName]]} continue
+    utl::error FLW 52 "Port [$bterm getName] has no place in the pin table."
+  }
+  utl::report "Placed [dict size $placed] signal pins from the pin table."
 }
 
 # every SRAM inside the core, on the placement grid, fixed and apart from the others
