@@ -332,6 +332,16 @@ stitched into eight chains balanced within one flop, in placement order,
 between ``scan_in[i]`` and ``scan_out[i]``, and shifted at 25 MHz with
 ``test_mode`` and ``scan_en`` high.
 
+Every scan flop of the kit has an asynchronous reset, which the block does not
+use, so the ``RESET_B`` pin of every flop is tied high. With the SRAMs' test
+and delay pins and a few constant inputs of the logic, 8,298 pins are tied.
+Tie cells are shared after global placement, while the fences stand. A tie
+drives at most eight pins (the kit's fanout limit), all inside one placement
+region, each within 35 um of the tie (Manhattan distance), so that the tie
+nets stay short. The placement stage writes every tie's fanout and reach to
+``build/crystal_processor/place/ties.rpt`` and stops if a tie breaks one of
+these rules.
+
 Floorplan
 ---------
 

@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/ties.tcl
 
 set density 0.60
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
@@ -15,6 +16,7 @@ if {$step eq "global"} {
   place_pins -hor_layers Metal3 -ver_layers Metal2
   global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
   stitch_scan_chains 8
+  share_ties $build/place/ties.rpt
 
   # checks
   check_macros
