@@ -338,9 +338,12 @@ and delay pins and a few constant inputs of the logic, 8,298 pins are tied.
 Tie cells are shared after global placement, while the fences stand. A tie
 drives at most eight pins (the kit's fanout limit), all inside one placement
 region, each within 35 um of the tie (Manhattan distance), so that the tie
-nets stay short. The placement stage writes every tie's fanout and reach to
-``build/crystal_processor/place/ties.rpt`` and stops if a tie breaks one of
-these rules.
+nets stay short. The read registers that the placement stage then moves back
+to their SRAM pins join a tie near their new place, or new ties of their own.
+Both steps write every tie's fanout and reach (``global_ties.rpt`` and
+``ties.rpt`` in ``build/crystal_processor/place/``) and stop the flow if a tie
+breaks one of these rules. Legalization then moves ties and pins by a few
+microns more.
 
 Floorplan
 ---------

@@ -16,7 +16,7 @@ if {$step eq "global"} {
   place_pins -hor_layers Metal3 -ver_layers Metal2
   global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
   stitch_scan_chains 8
-  share_ties $build/place/ties.rpt
+  share_ties $build/place/global_ties.rpt
 
   # checks
   check_macros
@@ -72,6 +72,7 @@ foreach sram [block_macros] {
   }
 }
 utl::report "Moved $moved read registers back to their SRAM pins."
+rejoin_ties $build/place/ties.rpt
 
 estimate_parasitics -placement
 # a buffer at every port but the clock, which the electrical sign-off asks for and

@@ -17,6 +17,15 @@ proc region_name {group} {
   expr {$group eq "NULL" ? "none" : [[$group getRegion] getName]}
 }
 
+# a tie keeps the name of its region once the fences are gone
+proc tie_region {tie} {
+  if {[$tie getGroup] ne "NULL"} {
+    return [region_name [$tie getGroup]]
+  }
+  set property [odb::dbStringProperty_find $tie region]
+  expr {$property eq "NULL" ? "none" : [$property getValue]}
+}
+
 # tied pins are {iterm x y tie tie_x tie_y} in database units; the shared tie goes to
 # the median of the ties that the placer put beside them, which stands in a free row
 # and not over an SRAM's pins
@@ -211,6 +220,7 @@ proc share_ties {report {fanout 8} {reach_um 35.0}} {
       set master [$keeper getMaster]
       $keeper setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
       $keeper setPlacementStatus PLACED
+      odb::dbStringProperty_create $keeper region [lindex $key 1]
       dict set kept $keeper 1
     }
   }
@@ -231,6 +241,98 @@ proc share_ties {report {fanout 8} {reach_um 35.0}} {
   report_ties $report $fanout $reach_um
 }
 
+# pins that moved out of their tie's reach after sharing (the read registers that go
+# back to their SRAM pins) join the nearest tie of their polarity and region with room,
+# or new ties of their own
+proc rejoin_ties {report {fanout 8} {reach_um 35.0}} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+
+  set ties {}
+  set moved {}
+  foreach tie [tie_insts] {
+    set box [$tie getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key [list [[$tie getMaster] getName] [tie_region $tie]]
+    set loads 0
+    foreach iterm [[tie_net $tie] getITerms] {
+      if {[$iterm getInst] eq $tie} continue
+      lassign [$iterm getAvgXY] found pin_x pin_y
+      if {abs($pin_x - $x) + abs($pin_y - $y) > $reach} {
+        dict lappend moved $key [list $iterm $pin_x $pin_y "" $pin_x $pin_y]
+      } else {
+        incr loads
+      }
+    }
+    dict lappend ties $key [list $tie $x $y $loads]
+  }
+
+  set joined 0
+  set added 0
+  set number 0
+  dict for {key points} $moved {
+    set left {}
+    foreach point $points {
+      lassign $point iterm pin_x pin_y
+      set best ""
+      set nearest ""
+      set position 0
+      foreach item [dict get $ties $key] {
+        lassign $item tie x y loads
+        set distance [expr {abs($pin_x - $x) + abs($pin_y - $y)}]
+        if {$loads < $fanout && $distance <= $reach && ($nearest eq "" || $distance < $nearest)} {
+          set nearest $distance
+          set best $position
+        }
+        incr position
+      }
+      if {$best eq ""} {
+        lappend left $point
+        continue
+      }
+      lassign [lindex [dict get $ties $key] $best] tie x y loads
+      dict set ties $key [lreplace [dict get $ties $key] $best $best [list $tie $x $y [incr loads]]]
+      $iterm disconnect
+      $iterm connect [tie_net $tie]
+      incr joined
+    }
+    if {![llength $left]} continue
+
+    lassign $key cell region
+    set master [[ord::get_db] findMaster $cell]
+    foreach cluster [tie_clusters $left $fanout $reach] {
+      while {[$block findInst [set name "${region}_tie[incr number]"]] ne "NULL" || [$block findNet ${name}_net] ne "NULL"} {}
+      set tie [odb::dbInst_create $block $master $name]
+      set net [odb::dbNet_create $block ${name}_net]
+      [$tie findITerm [dict get $::tie_cells $cell]] connect $net
+      foreach point $cluster {
+        [lindex $point 0] disconnect
+        [lindex $point 0] connect $net
+      }
+      lassign [median_point $cluster] x y
+      $tie setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+      $tie setPlacementStatus PLACED
+      odb::dbStringProperty_create $tie region $region
+      dict lappend ties $key [list $tie $x $y [llength $cluster]]
+      incr added
+    }
+  }
+
+  # ties that lost every pin
+  set removed 0
+  foreach tie [tie_insts] {
+    set net [tie_net $tie]
+    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]]} continue
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $net
+    incr removed
+  }
+  utl::report "Rejoined ties: $joined moved pins on ties with room, $added new ties, $removed removed."
+  report_ties $report $fanout $reach_um
+}
+
 # every tie within fanout and reach of its pins, in its pins' region
 proc report_ties {file fanout reach_um} {
   set block [ord::get_db_block]
@@ -246,7 +348,7 @@ proc report_ties {file fanout reach_um} {
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
     set points {}
-    set region [region_name [$tie getGroup]]
+    set region [tie_region $tie]
     if {$net ne "NULL"} {
       foreach iterm [$net getITerms] {
         set load [$iterm getInst]
