@@ -54,7 +54,7 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 global_place: $(BUILD)/place/global.odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/global.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/placement.tcl flow/ties.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/place/global.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/placement.tcl flow/scan.tcl flow/ties.tcl $(SETUP) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha

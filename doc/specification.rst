@@ -327,10 +327,16 @@ and change once per scan. No gates are added on the SRAM-to-multiplier path.
 Scan
 ----
 
-Scan flops replace every flop but the synchronizer's after synthesis. They are
-stitched into eight chains balanced within one flop, in placement order,
+Scan flops replace every flop but the synchronizer's after synthesis. After
+global placement they are stitched into eight chains balanced within one flop,
 between ``scan_in[i]`` and ``scan_out[i]``, and shifted at 25 MHz with
-``test_mode`` and ``scan_en`` high.
+``test_mode`` and ``scan_en`` high. The flops behind one clock gate form a
+cluster. The chains take the clusters whole, one after another from the clock
+pin, each along a short path through its placed flops, and the sequence is cut
+into the eight chains. A shift path therefore passes from one gated tree to
+another only where a cluster ends, and its hold depends on the skew inside one
+tree. Each chain ends in an AND with ``test_mode``, which holds ``scan_out``
+low in functional mode.
 
 Every scan flop of the kit has an asynchronous reset, which the block does not
 use, so the ``RESET_B`` pin of every flop is tied high. With the SRAMs' test

@@ -39,28 +39,118 @@ proc replace_scan_flops {} {
   return $replaced
 }
 
-# chains follow a serpentine over horizontal strips of the placed flops, cut into
-# runs that differ by one flop at most; each chain ends in an AND with test_mode,
-# so that scan_out stays low in functional mode
-proc stitch_scan_chains {count {strip_height 40.0}} {
+# the clock gate above a flop: its clock net's driver, across the tree's buffers and
+# delay cells once the tree is built
+proc clock_gate_of {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv|dlygate|dlyb)} [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  return ""
+}
+
+# flops {x y inst} from the one nearest x y, each followed by the nearest one left,
+# then untangled: two hops are turned into the shorter pair (2-opt) until none is
+proc flop_tour {flops x y} {
+  set left $flops
+  set tour {}
+  while {[llength $left]} {
+    set nearest ""
+    set position 0
+    foreach flop $left {
+      set distance [expr {abs([lindex $flop 0] - $x) + abs([lindex $flop 1] - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set chosen $position
+      }
+      incr position
+    }
+    set flop [lindex $left $chosen]
+    set left [lreplace $left $chosen $chosen]
+    lappend tour $flop
+    lassign $flop x y
+  }
+
+  set last [expr {[llength $tour] - 2}]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set improved 0
+    for {set first 0} {$first < $last - 1} {incr first} {
+      lassign [lindex $tour $first] ax ay
+      lassign [lindex $tour $first+1] bx by
+      for {set second [expr {$first + 2}]} {$second <= $last} {incr second} {
+        lassign [lindex $tour $second] cx cy
+        lassign [lindex $tour $second+1] dx dy
+        if {abs($ax - $cx) + abs($ay - $cy) + abs($bx - $dx) + abs($by - $dy) <
+            abs($ax - $bx) + abs($ay - $by) + abs($cx - $dx) + abs($cy - $dy)} {
+          set tour [lreplace $tour $first+1 $second {*}[lreverse [lrange $tour $first+1 $second]]]
+          lassign [lindex $tour $first+1] bx by
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} break
+  }
+  return $tour
+}
+
+# the flops of each clock gate form a cluster, taken whole one after another from the
+# clock pin, each in a tour of its own; the sequence is cut into runs that differ
+# by one flop at most, so that a shift path crosses between gated trees only where one
+# cluster ends; each chain ends in an AND with test_mode, so that scan_out stays low in
+# functional mode
+proc stitch_scan_chains {count} {
   global scan_twins
   set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set strip [expr {round($strip_height * $dbu)}]
 
-  set flops {}
+  set clusters {}
+  set total 0
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni [dict values $scan_twins]} continue
     lassign [$inst getLocation] x y
-    set band [expr {$y / $strip}]
-    set along [expr {$band % 2 ? -$x : $x}]
-    lappend flops [list $band $along $inst]
+    dict lappend clusters [clock_gate_of $inst] [list $x $y $inst]
+    incr total
   }
-  set flops [lsort -integer -index 1 $flops]
-  set flops [lsort -integer -index 0 $flops]
-  set total [llength $flops]
   if {$total < $count} {
     utl::error FLW 10 "Only $total scan flops for $count chains."
+  }
+
+  # clusters by nearest centre, from the clock pin
+  set centres {}
+  dict for {gate flops} $clusters {
+    set sum_x 0
+    set sum_y 0
+    foreach flop $flops {
+      incr sum_x [lindex $flop 0]
+      incr sum_y [lindex $flop 1]
+    }
+    dict set centres $gate [list [expr {$sum_x / [llength $flops]}] [expr {$sum_y / [llength $flops]}]]
+  }
+  set box [[$block findBTerm clk] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set flops {}
+  while {[dict size $centres]} {
+    set nearest ""
+    foreach gate [lsort [dict keys $centres]] {
+      lassign [dict get $centres $gate] centre_x centre_y
+      set distance [expr {abs($centre_x - $x) + abs($centre_y - $y)}]
+      if {$nearest eq "" || $distance < $nearest} {
+        set nearest $distance
+        set next $gate
+      }
+    }
+    set order [flop_tour [dict get $clusters $next] $x $y]
+    lappend flops {*}$order
+    lassign [lindex $order end] x y
+    dict unset centres $next
   }
 
   set test_mode [[$block findBTerm test_mode] getNet]
@@ -106,7 +196,53 @@ proc stitch_scan_chains {count {strip_height 40.0}} {
     $gate setPlacementStatus PLACED
   }
   utl::report "Stitched $total scan flops into $count chains of [lsort -unique -integer $lengths] flops."
+  report_scan_hops
   return $lengths
+}
+
+# shift paths between flops of different clock gates, and the chains' length from pin
+# to pin as the sum of the hops' distances, traced from scan_in across buffers
+proc report_scan_hops {} {
+  set block [ord::get_db_block]
+  set hops 0
+  set crossing 0
+  set length 0
+  for {set chain 0} {[set scan_in [$block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {incr chain} {
+    set box [$scan_in getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set net [$scan_in getNet]
+    set gate ""
+    while {$net ne "NULL"} {
+      set next ""
+      foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+          set pin [[$iterm getMTerm] getName]
+          if {$pin eq "SCD" || ($pin eq "A" && [[$iterm getInst] getName] eq "scan_chain${chain}_gate")} {
+            set next $iterm
+          }
+        }
+      }
+      if {$next eq ""} break
+      lassign [$next getAvgXY] found next_x next_y
+      incr length [expr {abs($next_x - $x) + abs($next_y - $y)}]
+      set flop [$next getInst]
+      if {[[$next getMTerm] getName] ne "SCD"} break
+      set flop_gate [clock_gate_of $flop]
+      if {$gate ne ""} {
+        incr hops
+        if {$flop_gate ne $gate} {
+          incr crossing
+        }
+      }
+      set gate $flop_gate
+      lassign [[$flop findITerm Q] getAvgXY] found x y
+      set net [[$flop findITerm Q] getNet]
+    }
+  }
+  utl::report [format "Scan chains: %d shift paths, %d between clock gates, %.0f um from pin to pin." \
+    $hops $crossing [microns $length]]
+  list $hops $crossing [microns $length]
 }
 
 # the RTL ties scan_out low: drop the tie once nothing else reads it
