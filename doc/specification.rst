@@ -391,10 +391,29 @@ and change once per scan. No gates are added on the SRAM-to-multiplier path.
 Scan
 ----
 
-Scan flops replace every flop but the synchronizer's after synthesis. They are
-stitched into eight chains balanced within one flop, in placement order,
+Scan flops replace every flop but the synchronizer's after synthesis. After
+global placement they are stitched into eight chains balanced within one flop,
 between ``scan_in[i]`` and ``scan_out[i]``, and shifted at 25 MHz with
-``test_mode`` and ``scan_en`` high.
+``test_mode`` and ``scan_en`` high. The flops behind one clock gate form a
+cluster. The chains take the clusters whole, one after another from the clock
+pin, each along a short path through its placed flops, and the sequence is cut
+into the eight chains. A shift path therefore passes from one gated tree to
+another only where a cluster ends, and its hold depends on the skew inside one
+tree. Each chain ends in an AND with ``test_mode``, which holds ``scan_out``
+low in functional mode.
+
+Every scan flop of the kit has an asynchronous reset, which the block does not
+use, so the ``RESET_B`` pin of every flop is tied high. With the SRAMs' test
+and delay pins and a few constant inputs of the logic, 8,298 pins are tied.
+Tie cells are shared after global placement, while the fences stand. A tie
+drives at most eight pins (the kit's fanout limit), all inside one placement
+region, each within 35 um of the tie (Manhattan distance), so that the tie
+nets stay short. The read registers that the placement stage then moves back
+to their SRAM pins join a tie near their new place, or new ties of their own.
+Both steps write every tie's fanout and reach (``global_ties.rpt`` and
+``ties.rpt`` in ``build/crystal_processor/place/``) and stop the flow if a tie
+breaks one of these rules. Legalization then moves ties and pins by a few
+microns more.
 
 Floorplan
 ---------

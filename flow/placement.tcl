@@ -1,5 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
+source $flow_dir/ties.tcl
 
 set density 0.60
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
@@ -12,6 +13,7 @@ if {$step eq "global"} {
   # join no fence and pile up
   global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
   stitch_scan_chains 8
+  share_ties $build/place/global_ties.rpt
 
   # checks
   check_macros
@@ -67,6 +69,7 @@ foreach sram [block_macros] {
   }
 }
 utl::report "Moved $moved read registers back to their SRAM pins."
+rejoin_ties $build/place/ties.rpt
 
 estimate_parasitics -placement
 # a buffer at every port but the clock, which the electrical sign-off asks for and
