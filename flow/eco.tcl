@@ -1,6 +1,7 @@
 source [file join [file dirname [info script]] setup.tcl]
 
 source [file join [file dirname [info script]] eco_procs.tcl]
+use_signoff_libraries
 
 # each round repairs the database of the round before, the first that of the routing
 # or of the stage named by ECO_FROM
@@ -12,9 +13,6 @@ if {$round == 1} {
   read_stage eco round[expr {$round - 1}]
 }
 set stem $build/eco/round$round
-set ::clock_tree_built 1
-read_constraints
-set_max_transition $max_slew [current_design]
 file mkdir $build/eco
 define_process_corner -ext_model_index 0 X
 
@@ -23,13 +21,23 @@ define_process_corner -ext_model_index 0 X
 set step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "repair"}]
 if {$step eq "extract"} {
   extract_corners ${stem}_routed
+} else {
+  read_corners ${stem}_routed
+}
+
+# the constraints pick the register nearest the mean clock arrival as the reference of
+# the port delays, so they are read on the extracted parasitics as in the sign-off;
+# read before them, the reference moved port slacks by up to 0.03 ns. The SPEFs are
+# read again after them, since set_load does not reach a net that was timed before
+set ::clock_tree_built 1
+read_constraints
+set_max_transition $max_slew [current_design]
+read_corners ${stem}_routed
+
+if {$step eq "extract"} {
   report_timing_groups ${stem}_timing_routed.rpt slow
   report_slack "Round $round, routed"
   exit
-}
-
-foreach corner {typ slow fast} {
-  read_spef -corner $corner ${stem}_routed_$corner.spef
 }
 
 # cells as routed
@@ -59,8 +67,11 @@ foreach inst [$block getInsts] {
     replace_cell [get_cells [$inst getName]] $cell
   }
 }
-repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -setup_margin 0.1
-repair_timing -hold -hold_margin 0.02 -skip_buffer_removal
+# the extraction agrees with the sign-off's within 0.03 ns, which is the setup margin; hold
+# keeps 0.04 ns, since repair stops short of its own margin (0.02 ns left +0.009 ns in
+# route-7) and release 1.1's worst hold at sign-off was +0.042 ns
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -setup_margin 0.03
+repair_timing -hold -hold_margin 0.04 -skip_buffer_removal
 detailed_placement
 
 # nets to route again: those of changed or moved cells, and every net at an SRAM or a
