@@ -33,15 +33,21 @@ cell_growth:
 	$(PYTHON) scripts/cell_growth.py --synth $(BUILD)/synth/$(DESIGN).v --odb $(BUILD)/final/$(DESIGN).odb \
 	  --work $(BUILD)/cell_growth
 
-# setup and hold by mode and corner of a routed database, from its SPEFs
+# setup and hold by mode and corner of a routed database, from its SPEFs, in one session
+# a mode and corner as the sign-off times them; TABLE_SIGNOFF names a sign-off output
+# folder of the same database, whose figures then stand beside the flow's
 TABLE_ODB ?= $(BUILD)/final/$(DESIGN).odb
 TABLE_SPEF ?= $(BUILD)/eco/$(DESIGN)_{corner}.spef
 TABLE_OUT ?= $(BUILD)/timing_table.txt
+TABLE_SIGNOFF ?=
 
 timing_table:
-	rm -f $(TABLE_OUT)
+	mkdir -p $(dir $(TABLE_OUT))
+	rm -f $(TABLE_OUT) $(TABLE_OUT).*.log
 	for mode in func shift; do \
-	  TABLE_MODE=$$mode TABLE_ODB=$(TABLE_ODB) TABLE_SPEF='$(TABLE_SPEF)' TABLE_OUT=$(TABLE_OUT) \
-	    $(OPENROAD) scripts/timing_table.tcl > $(TABLE_OUT).$$mode.log 2>&1 || exit 1; \
+	  for corner in slow typ fast; do \
+	    TABLE_MODE=$$mode TABLE_CORNER=$$corner TABLE_ODB=$(TABLE_ODB) TABLE_SPEF='$(TABLE_SPEF)' TABLE_OUT=$(TABLE_OUT) \
+	      $(OPENROAD) scripts/timing_table.tcl > $(TABLE_OUT).$$mode.$$corner.log 2>&1 || exit 1; \
+	  done; \
 	done
-	cat $(TABLE_OUT)
+	TABLE_ODB=$(TABLE_ODB) TABLE_OUT=$(TABLE_OUT) TABLE_SIGNOFF=$(TABLE_SIGNOFF) $(OPENROAD) scripts/timing_table.tcl
