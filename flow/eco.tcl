@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] setup.tcl]
-
 source [file join [file dirname [info script]] eco_procs.tcl]
-use_signoff_libraries
 
 # each round repairs the database of the round before, the first that of the routing
 # or of the stage named by ECO_FROM

@@ -18,22 +18,6 @@ proc read_corners {stem} {
   }
 }
 
-# the sign-off times the standard cells with the flow platform's Liberty (revision 0.1.3),
-# whose pin capacitances are single values. The kit's own (0.1.4) gives each pin a range,
-# about 10% either way, which the timer takes as the late and early loads, so that it read
-# setup 0.17 ns and hold up to 0.04 ns worse than the sign-off on the same SPEF
-proc use_signoff_libraries {} {
-  global corner_libs orfs_platform
-  dict for {corner libs} $corner_libs {
-    dict set corner_libs $corner [lmap lib $libs {
-      if {[string match sg13g2_stdcell_* [file tail $lib]]} {
-        set lib $orfs_platform/lib/[file tail $lib]
-      }
-      set lib
-    }]
-  }
-}
-
 # nets at SRAM and port pins
 proc pin_nets {} {
   set block [ord::get_db_block]

@@ -20,6 +20,19 @@ dict set corner_libs fast [list $cell_dir/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 set slow_lib [lindex [dict get $corner_libs slow] 0]
 set macro_slow_libs [lrange [dict get $corner_libs slow] 1 end]
 
+# placement, the tree, repair and the reports time the standard cells with the flow
+# platform's Liberty (revision 0.1.3), as the sign-off does; the kit's own (0.1.4) gives
+# each pin capacitance a range, about 10% either way, which read setup 0.17 ns and hold
+# up to 0.04 ns worse than the sign-off on the same SPEF. Synthesis keeps the kit's
+dict for {corner libs} $corner_libs {
+  dict set corner_libs $corner [lmap lib $libs {
+    if {[string match sg13g2_stdcell_* [file tail $lib]]} {
+      set lib $orfs_platform/lib/[file tail $lib]
+    }
+    set lib
+  }]
+}
+
 # cells kept out of repair: clock gates come from the RTL only, and the second
 # drive of the flop is left out so that every flop has one scan twin
 set dont_use {

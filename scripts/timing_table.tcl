@@ -1,7 +1,5 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
-source [file join [file dirname [info script]] .. flow eco_procs.tcl]
 
-use_signoff_libraries
 set table $::env(TABLE_OUT)
 
 # one mode and corner, with that corner's libraries alone
