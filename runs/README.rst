@@ -269,6 +269,26 @@ are estimated from the placement.
      - n/a
      - 0
      - 1,003,017
+   * - ``place-5``
+     - 2026-12-27
+     - 2e9f69d
+     - detailed placement
+     - -0.112
+     - -0.8
+     - n/a
+     - 0
+     - n/a
+     - 812,205
+   * - ``place-6``
+     - 2026-12-27
+     - 2e9922e
+     - detailed placement
+     - -0.082
+     - -1.1
+     - n/a
+     - 0
+     - n/a
+     - 812,701
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -300,7 +320,10 @@ its own. ``release-1.1`` is the clean release run of release 1.1: it built
 release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
 ``flood-2``'s, and signed off both; its row gives release 1.1's figures.
 ``tree-2`` records two
-trials of the tree stage. The layout picture ``place-2.png`` shows the
+trials of the tree stage. ``place-5`` shares the tie cells and ``place-6``
+orders the scan chains by clock gate, both judged at placement against the
+flow of commit a40f8ad; their overflow comes from a global route of the
+placed database outside make. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, ``layout.png`` the final database of
 ``route-7``, and ``layout-1.1.png`` that of release 1.1 (``release-1.1``). ``signoff.csv`` holds the sign-off command's main figures of
 ``route-7``, written by its ``--record`` option.
