@@ -72,7 +72,7 @@ trial, gave 2,006 ties at 30 um.
      - 3.0 um, 70.9 um
      - 2.6 um, 70.9 um
 
-The check in ``report_ties`` stopped the flow with FLW-72 on three copies of
+The check in ``report_ties`` stopped with error FLW-72 on three copies of
 the shared global placement broken on purpose in a scratch script: a ninth pin
 on a full tie, a flood unit's pin on a logic band tie, and a tie moved 100 um
 from its pins.
