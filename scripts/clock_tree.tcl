@@ -74,28 +74,29 @@ puts $stream end
 close $stream
 
 # setup at every clock-gate enable and hold at every SRAM input, when asked for
-if {![info exists ::env(CLOCK_CHECKS)] || $::env(CLOCK_CHECKS) eq ""} return
-set stream [open $::env(CLOCK_CHECKS) w]
-puts $stream "corner $corner"
-puts $stream "mode $mode"
-foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
-  set name [get_full_name $gate]
-  set paths [find_timing_paths -path_delay max -to [get_pins $name/GATE] -group_path_count 1]
-  if {[llength $paths]} {
-    puts $stream [format "enable %s %.4f" $name [get_property [lindex $paths 0] slack]]
-  } else {
-    puts $stream "enable $name unconstrained"
+if {[info exists ::env(CLOCK_CHECKS)] && $::env(CLOCK_CHECKS) ne ""} {
+  set stream [open $::env(CLOCK_CHECKS) w]
+  puts $stream "corner $corner"
+  puts $stream "mode $mode"
+  foreach gate [get_cells -filter "ref_name =~ sg13g2_*lgcp_*" *] {
+    set name [get_full_name $gate]
+    set paths [find_timing_paths -path_delay max -to [get_pins $name/GATE] -group_path_count 1]
+    if {[llength $paths]} {
+      puts $stream [format "enable %s %.4f" $name [get_property [lindex $paths 0] slack]]
+    } else {
+      puts $stream "enable $name unconstrained"
+    }
   }
-}
-foreach sram [get_cells -filter "ref_name == $macro" *] {
-  set pins [get_pins -of_objects $sram -filter "direction == input"]
-  set paths [find_timing_paths -path_delay min -to $pins -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
-  set worst [find_timing_paths -path_delay min -to $pins -group_path_count 1]
-  if {[llength $worst]} {
-    puts $stream [format "sram_hold %s %.4f %d" [get_full_name $sram] [get_property [lindex $worst 0] slack] [llength $paths]]
-  } else {
-    puts $stream "sram_hold [get_full_name $sram] unconstrained 0"
+  foreach sram [get_cells -filter "ref_name == $macro" *] {
+    set pins [get_pins -of_objects $sram -filter "direction == input"]
+    set paths [find_timing_paths -path_delay min -to $pins -group_path_count 100000 -endpoint_path_count 1 -slack_max 0.0]
+    set worst [find_timing_paths -path_delay min -to $pins -group_path_count 1]
+    if {[llength $worst]} {
+      puts $stream [format "sram_hold %s %.4f %d" [get_full_name $sram] [get_property [lindex $worst 0] slack] [llength $paths]]
+    } else {
+      puts $stream "sram_hold [get_full_name $sram] unconstrained 0"
+    }
   }
+  puts $stream end
+  close $stream
 }
-puts $stream end
-close $stream
