@@ -48,15 +48,15 @@ proc report_clock_tree {file corner} {
   set low [lindex $arrivals 0]
   set high [lindex $arrivals end]
   set mean [expr {[tcl::mathop::+ {*}$arrivals] / $count}]
-  set buffers 0
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match clkbuf* [$inst getName]]} {
-      incr buffers
-    }
-  }
   set lines [list "clock tree, late arrivals at the $corner corner (ns)" \
-    [format "registers %d, insertion %.3f to %.3f, mean %.3f, skew %.3f" $count $low $high $mean [expr {$high - $low}]] \
-    "tree buffers $buffers"]
+    [format "registers %d, insertion %.3f to %.3f, mean %.3f, skew %.3f" $count $low $high $mean [expr {$high - $low}]]]
+  set srams [lmap item $sram_arrivals {lindex $item 1}]
+  if {[llength $srams]} {
+    set first [expr {min($low, [tcl::mathfunc::min {*}$srams])}]
+    set last [expr {max($high, [tcl::mathfunc::max {*}$srams])}]
+    lappend lines [format "with the SRAM clock pins, insertion %.3f to %.3f, skew %.3f" $first $last [expr {$last - $first}]]
+  }
+  lappend lines {*}[tree_cells]
   foreach item [lsort -index 0 $sram_arrivals] {
     lappend lines [format "%-40s %.3f" {*}$item]
   }
@@ -77,18 +77,23 @@ proc pin_points {pins} {
   }
 }
 
-# groups of at most size points, split in halves across the wider side
-proc partition {points size} {
-  if {[llength $points] <= $size} {
-    return [list $points]
-  }
+# groups of at most size points, split across the wider side so that every group but
+# a few is full; a group wider and higher than span together, in database units, is
+# split again
+proc partition {points size {span ""}} {
+  set count [llength $points]
   set xs [lmap point $points {lindex $point 1}]
   set ys [lmap point $points {lindex $point 2}]
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count == 1 || ($count <= $size && ($span eq "" || $width + $height <= $span))} {
+    return [list $points]
+  }
+  set groups [expr {max(2, ($count + $size - 1) / $size)}]
   set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
-  set half [expr {[llength $sorted] / 2}]
-  concat [partition [lrange $sorted 0 [expr {$half - 1}]] $size] [partition [lrange $sorted $half end] $size]
+  set half [expr {$count * ($groups / 2) / $groups}]
+  concat [partition [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+    [partition [lrange $sorted $half end] $size $span]
 }
 
 proc centre {points} {
@@ -97,14 +102,22 @@ proc centre {points} {
     [expr {[tcl::mathop::+ {*}[lmap point $points {lindex $point 2}]] / $count}]
 }
 
-# the smallest buffer whose estimated load stays within its share: pins at 5 fF and
-# star wire from the buffer at the clock layer's 0.145 fF/um
+# input capacitance of a pin at the slow corner, in fF
+proc pin_capacitance {pin} {
+  expr {1e15 * [[$pin liberty_port] capacitance [sta::find_scene slow] max]}
+}
+
+# the smallest buffer whose estimated load stays within its share: the pins' own
+# capacitance at the slow corner and star wire from the buffer at the clock layer's
+# 0.145 fF/um
 proc sized_buffer {points x y} {
   set wire 0.0
+  set pins 0.0
   foreach point $points {
     set wire [expr {$wire + abs([lindex $point 1] - $x) + abs([lindex $point 2] - $y)}]
+    set pins [expr {$pins + [pin_capacitance [lindex $point 0]]}]
   }
-  set load [expr {5.0 * [llength $points] + 0.145 * [microns $wire]}]
+  set load [expr {$pins + 0.145 * [microns $wire]}]
   foreach {cell limit} {sg13g2_buf_4 40 sg13g2_buf_8 100} {
     if {$load <= $limit} {
       return $cell
@@ -219,6 +232,49 @@ proc report_always_on {file} {
   close $stream
 }
 
+# cells of the clock network by kind and their area: above the gates every buffer and
+# delay cell is always on; below them they are told apart by name
+proc tree_cells {} {
+  set kinds {always-on clkleaf leaf clkbranch upper clkdelay_root "root delay" clkdelay_leaf "leaf delay"}
+  set counts {}
+  set areas {}
+  set pending [list [list [[[ord::get_db_block] findBTerm clk] getNet] always-on]]
+  while {[llength $pending]} {
+    set pending [lassign $pending item]
+    lassign $item net side
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master getName] eq "sg13g2_slgcp_1"} {
+        lappend pending [list [[$inst findITerm GCLK] getNet] gated]
+        continue
+      }
+      if {![regexp {^sg13g2_(buf|dlygate)} [$master getName]]} continue
+      set kind always-on
+      if {$side eq "gated"} {
+        set kind other
+        foreach {prefix name} [lrange $kinds 1 end] {
+          if {[string match $prefix* [$inst getName]]} {
+            set kind $name
+          }
+        }
+      }
+      dict incr counts $kind
+      set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+      dict set areas $kind [expr {[dict exists $areas $kind] ? [dict get $areas $kind] + $area : $area}]
+      lappend pending [list [[$inst findITerm X] getNet] $side]
+    }
+  }
+  set lines [list "clock network cells by kind (count, area in um2)"]
+  foreach kind {leaf upper "root delay" "leaf delay" other always-on} {
+    if {[dict exists $counts $kind]} {
+      lappend lines [format "  %-12s %6d %10.1f" $kind [dict get $counts $kind] [dict get $areas $kind]]
+    }
+  }
+  return $lines
+}
+
 read_stage place
 read_constraints
 set_max_transition $max_slew [current_design]
@@ -227,8 +283,8 @@ set dbu [$block getDbUnitsPerMicron]
 set root_net [[$block findBTerm clk] getNet]
 
 # units and hubs
-# each unit's gates go to one hub at the centre of the unit's gated registers, so that
-# the always-on tree reaches one point per unit and distance is carried below the gates
+# the always-on tree reaches each unit at hub buffers that drive its gates and free
+# registers; the hub places reported are the centres of the units' registers
 set gates [get_cells -filter "ref_name == sg13g2_slgcp_1" *]
 set clock_net [get_nets [$root_net getName]]
 set free [get_pins -of_objects $clock_net -filter "direction == input"]
@@ -250,71 +306,33 @@ foreach pin $free {
 dict for {unit points} $hubs {
   dict set hub_places $unit [centre $points]
 }
+utl::report "[llength $gates] clock gates in [dict size $hub_places] units; [llength $free] registers run free."
+dict for {unit place} $hub_places {
+  utl::report [format "  hub %-20s %8.1f %8.1f" $unit [microns [lindex $place 0]] [microns [lindex $place 1]]]
+}
+
+# gated trees
+# leaf buffers take eight registers each by position, fewer where eight would spread
+# over more than 150 um of width and height, and levels of at most eight buffers
+# above them end in one root buffer; the gate stands at the root, so that the weak
+# gate output drives no wire
+set leaf_span [expr {150 * $dbu}]
 foreach gate $gates {
-  set unit [lindex [split [get_full_name $gate] .] 0]
-  lassign [dict get $hub_places $unit] x y
+  set output [get_pins -of_objects $gate -filter "direction == output"]
+  set level [pin_points [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]]
+  if {[llength $level] > 1} {
+    set level [buffer_groups [partition $level 8 $leaf_span] clkleaf]
+  }
+  while {[llength $level] > 1} {
+    set level [buffer_groups [partition $level 8] clkbranch]
+  }
+  lassign [lindex $level 0] pin x y
   set inst [sta::sta_to_db_inst $gate]
   $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
 }
 detailed_placement
-utl::report "Placed [llength $gates] clock gates at [dict size $hub_places] unit hubs; [llength $free] registers run free."
-dict for {unit place} $hub_places {
-  utl::report [format "  hub %-20s %8.1f %8.1f" $unit [microns [lindex $place 0]] [microns [lindex $place 1]]]
-}
-estimate_parasitics -placement
-
-# gated trees
-# the fanout limit of 8 holds on clock nets too, so leaf clusters take 8 sinks at most;
-# only the nets below the gates are listed, so the builder neither buffers the
-# always-on tree nor balances the gated trees against each other
-set gated_nets {}
-foreach gate $gates {
-  set net [get_nets -of_objects [get_pins -of_objects $gate -filter "direction == output"]]
-  if {[llength [get_pins -of_objects $net -filter "direction == input"]] > 1} {
-    lappend gated_nets [[sta::sta_to_db_net $net] getName]
-  }
-}
-clock_tree_synthesis -clk_nets [join $gated_nets " "] -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-  -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
-  -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 250 \
-  -dont_use_dummy_load
-
-# tree buffers over the fanout limit
-# in a compact bank the upper levels of a gated tree get no buffer, so that its root
-# drives 16 or 32 buffers; each group of 8 of them, by position, gets a buffer of its own
-set split 0
-foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
-  set loads [get_pins -of_objects [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]] \
-    -filter "direction == input"]
-  if {[llength $loads] <= 8} continue
-  set points [pin_points $loads]
-  set groups [expr {int(ceil([llength $points] / 8.0))}]
-  set size [expr {int(ceil([llength $points] / double($groups)))}]
-  incr split [llength [buffer_groups [partition $points $size] clkbuf_split]]
-}
-utl::report "Split the loads of tree buffers over the fanout limit with $split buffers."
-
-# leaf buffers with registers far apart
-# each group of registers beyond reach of its buffer gets a buffer at the group's centre
-set reach [expr {150.0 * $dbu}]
-set far 0
-foreach buffer [get_cells -quiet -filter "ref_name =~ sg13g2_buf_*" clkbuf_*] {
-  set output [get_pins -of_objects $buffer -filter "direction == output"]
-  lassign [[sta::sta_to_db_pin $output] getAvgXY] found x0 y0
-  set remote {}
-  foreach point [pin_points [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]] {
-    lassign $point pin x y
-    if {[string match sg13g2_*df* [get_property [get_cells -of_objects $pin] ref_name]] &&
-        abs($x - $x0) + abs($y - $y0) > $reach} {
-      lappend remote $point
-    }
-  }
-  if {[llength $remote]} {
-    incr far [llength [buffer_groups [partition $remote 8] clkbuf_far]]
-  }
-}
-utl::report "Gave registers beyond 150 um of their leaf buffer $far buffers of their own."
+utl::report "Gated trees: [llength [get_cells -quiet clkleaf*]] leaf buffers and [llength [get_cells -quiet clkbranch*]] buffers above them under [llength $gates] gates."
 
 # always-on tree
 # the gates and free registers of each hub in groups of 8 under a hub buffer, then
@@ -348,7 +366,7 @@ insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lindex $level 0 0] \
 incr always_on
 utl::report "Always-on tree: $always_on buffers in [expr {$depth + 1}] levels to [dict size $hub_places] hubs."
 
-# long clock wires, on the trunk and from the gates to their trees
+# long clock wires, on the trunk and across wide banks
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
@@ -356,19 +374,43 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # balance
-# each gate gets delay cells at its output until its latest register is within 0.1 ns
-# of the latest of all, so that balancing delay runs only while the gate is open
-# (the SRAM wrappers' pin and control gates at their clock input, below);
-# free registers get theirs in front of them. The SRAM clocks and the registers that
-# capture the read data aim 0.15 ns earlier, which the reads into the multipliers
-# need and the SRAM read paths can spare
-set delay_cells {sg13g2_dlygate4sd3_1 0.55 sg13g2_dlygate4sd1_1 0.25 sg13g2_buf_2 0.08}
-set sram_lead 0.15
-proc delay_cell {need} {
+# each gate gets a delay at its root, between it and its root buffer, sized so that
+# its latest register comes within 0.1 ns of the latest of all: one cell, or two
+# where the longest cell is too short. Balancing delay thus runs only while the gate
+# is open (the SRAM wrappers' pin and control gates take theirs at their clock input,
+# below), and free registers get theirs in front of them. The SRAM clocks and the
+# registers that capture the read data aim 0.2 ns earlier, and no later, because the
+# reads into the multipliers end in the engine's banks within the cycle. The SRAM
+# read paths can spare the time, and the SRAM inputs gain hold within the skew limit.
+set delay_cells {sg13g2_dlygate4sd3_1 0.65 sg13g2_dlygate4sd2_1 0.34 sg13g2_dlygate4sd1_1 0.26 sg13g2_buf_2 0.13}
+set sram_lead 0.2
+set sram_clock_lead 0.2
+
+# the cell whose delay at the slow corner is nearest the need, or in mode below the
+# longest that does not exceed it
+proc delay_cell {need {mode nearest}} {
+  set best ""
   foreach {cell delay} $::delay_cells {
-    if {$need >= $delay} break
+    if {$mode eq "below"} {
+      set best $cell
+      if {$delay <= $need} break
+    } elseif {$best eq "" || abs($need - $delay) < abs($need - $best_delay)} {
+      set best $cell
+      set best_delay $delay
+    }
   }
-  return $cell
+  return $best
+}
+
+# the root delay cell that a gate drives, if any
+proc root_delay {output} {
+  foreach pin [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set cell [get_cells -of_objects $pin]
+    if {[string match clkdelay_root* [get_full_name $cell]]} {
+      return $cell
+    }
+  }
+  return ""
 }
 
 proc reads_sram {register} {
@@ -397,7 +439,7 @@ proc delay_above {gate} {
 # groups as {kind pin sinks lead}: kind gate puts delay at the gate's output, input
 # at the gate's clock input, free in front of the registers
 proc balance_groups {} {
-  global gates free macro sram_lead
+  global gates free macro sram_lead sram_clock_lead
   set groups {}
   foreach gate $gates {
     set output [get_pins -of_objects $gate -filter "direction == output"]
@@ -405,9 +447,12 @@ proc balance_groups {} {
     set lead 0.0
     foreach sink $sinks {
       set cell [get_cells -of_objects $sink]
-      if {[get_property $cell ref_name] eq $macro || [reads_sram $cell]} {
-        set lead $sram_lead
+      if {[get_property $cell ref_name] eq $macro} {
+        set lead $sram_clock_lead
         break
+      }
+      if {[reads_sram $cell]} {
+        set lead $sram_lead
       }
     }
     if {[delay_above $gate]} {
@@ -436,36 +481,78 @@ foreach group $groups {
     }
   }
 }
+# the latest group is taken before any delay, so that a delay cell that overshoots is
+# sized down again rather than followed by the rest
+sta::worst_slack_cmd max
+set latest 0.0
+foreach group $groups {
+  lassign $group kind pin sinks lead
+  set arrival [sink_arrival $sinks]
+  if {$arrival ne "" && $arrival + $lead > $latest} {
+    set latest [expr {$arrival + $lead}]
+    set latest_pin [get_full_name [lindex $pin 0]]
+  }
+}
+utl::report [format "Latest group before balancing: %.3f ns, below %s." $latest $latest_pin]
 set added 0
+set resized 0
+set swapped {}
 for {set pass 1} {$pass <= 8} {incr pass} {
   sta::worst_slack_cmd max
-  set arrivals {}
-  set latest 0.0
+  set inserts {}
+  set swaps {}
   foreach group $groups {
     lassign $group kind pin sinks lead
     set arrival [sink_arrival $sinks]
     if {$arrival eq ""} continue
-    lappend arrivals [list $kind $pin [expr {$arrival + $lead}]]
-    set latest [expr {max($latest, $arrival + $lead)}]
+    set need [expr {$latest - 0.1 - $arrival - $lead}]
+    set cell [expr {$kind eq "gate" ? [root_delay $pin] : ""}]
+    if {$cell ne ""} {
+      # the cell is resized by its own delay against the table's, since its load
+      # makes it slower or faster; a tree that the longest cell leaves early gets a
+      # second cell, and a cell resized twice stays, since it swings between two sizes
+      if {($need < 0.04 && $need > ($lead > 0 ? -0.04 : -0.1)) || [dict exists $swapped [get_full_name $cell]] &&
+          [dict get $swapped [get_full_name $cell]] >= 2} continue
+      set input [get_pins -of_objects $cell -filter "direction == input"]
+      set output [get_pins -of_objects $cell -filter "direction == output"]
+      set delay [expr {[clock_arrival $output] - [clock_arrival $input]}]
+      set ratio [expr {$delay / [dict get $delay_cells [get_property $cell ref_name]]}]
+      set master [delay_cell [expr {($delay + $need) / $ratio}]]
+      if {$master eq [get_property $cell ref_name] && $need <= -0.1} {
+        set master [delay_cell [expr {($delay + $need) / $ratio}] below]
+      }
+      if {$master ne [get_property $cell ref_name]} {
+        lappend swaps [list $cell $master]
+      } elseif {$need >= 0.04} {
+        lappend inserts [list $kind $pin $need]
+      }
+    } elseif {$need >= 0.04} {
+      lappend inserts [list $kind $pin $need]
+    }
   }
-  set inserted 0
-  foreach item $arrivals {
-    lassign $item kind pin arrival
-    set need [expr {$latest - 0.1 - $arrival}]
-    if {$need < 0.04} continue
+
+  # resizing leaves the estimated wires stale, which the next insertion refuses
+  # (EST-0104), so the resizes come last and the wires are estimated again after them
+  foreach item $inserts {
+    lassign $item kind pin need
     lassign [centre [pin_points $pin]] x y
     if {$kind eq "gate"} {
       insert_buffer -buffer_cell [delay_cell $need] -net [get_nets -of_objects $pin] \
-        -location [list [microns $x] [microns $y]] -buffer_name clkdelay
+        -location [list [microns $x] [microns $y]] -buffer_name clkdelay_root
     } else {
-      insert_buffer -buffer_cell [delay_cell $need] -load_pins $pin \
-        -location [list [microns $x] [microns $y]] -buffer_name clkdelay
+      insert_buffer -buffer_cell [delay_cell $need below] -load_pins $pin \
+        -location [list [microns $x] [microns $y]] -buffer_name clkdelay_$kind
     }
-    incr inserted
   }
-  utl::report [format "Balance pass %d: latest %.3f ns, %d delay cells added." $pass $latest $inserted]
-  incr added $inserted
-  if {!$inserted} break
+  foreach item $swaps {
+    replace_cell {*}$item
+    dict incr swapped [get_full_name [lindex $item 0]]
+  }
+  utl::report [format "Balance pass %d: latest %.3f ns, %d delay cells added, %d resized." $pass $latest \
+    [llength $inserts] [llength $swaps]]
+  incr added [llength $inserts]
+  incr resized [llength $swaps]
+  if {![llength $inserts] && ![llength $swaps]} break
   detailed_placement
   estimate_parasitics -placement
 }
@@ -480,13 +567,34 @@ foreach gate $gates {
     }
   }
 }
-utl::report "Balanced the gated trees with $added delay cells, [expr {$added - $above}] below the gates and $above at the clock inputs of the SRAM wrappers' pin and control gates."
+set roots [get_cells -quiet clkdelay_root*]
+set chained 0
+foreach gate $gates {
+  set cell [root_delay [get_pins -of_objects $gate -filter "direction == output"]]
+  if {$cell ne "" && [root_delay [get_pins -of_objects $cell -filter "direction == output"]] ne ""} {
+    incr chained
+  }
+}
+utl::report "Balanced the gated trees with $added delay cells ($resized resizes): [llength $roots] at the roots below the gates ($chained trees with two or more), $above at the clock inputs of the SRAM wrappers' pin and control gates."
+
+# delay cells and their delays at the slow corner
+set delays {}
+foreach cell [get_cells -quiet clkdelay*] {
+  set input [get_pins -of_objects $cell -filter "direction == input"]
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  dict lappend delays [get_property $cell ref_name] [expr {[clock_arrival $output] - [clock_arrival $input]}]
+}
+dict for {master values} $delays {
+  utl::report [format "  %-22s %4d, %.3f to %.3f ns" $master [llength $values] \
+    [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 
 # early leaves
-# a wide bank's tree reaches its near registers well before its far ones, and the SRAM
-# reads into the multipliers cross banks with no time to spare; a leaf buffer whose
-# registers are all more than 0.2 ns ahead of the latest gets a delay cell at its
-# input, and registers hung on a buffer that also drives the tree get theirs in front
+# a bank that stretches along an SRAM strip reaches its near registers well before its
+# far ones, and the SRAM reads into the multipliers cross banks with no time to spare;
+# a leaf buffer whose registers are all more than 0.25 ns ahead of the latest gets a
+# delay cell at its input, and registers hung on a delay cell get a buffer in front
+set early_limit 0.25
 set leaf_cells 0
 for {set pass 1} {$pass <= 3} {incr pass} {
   sta::worst_slack_cmd max
@@ -498,7 +606,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {$arrival ne "" && [dict exists $leading $name]} {
       set arrival [expr {$arrival + [dict get $leading $name]}]
     }
-    if {$arrival ne "" && $latest - $arrival > 0.2} {
+    if {$arrival ne "" && $latest - $arrival > $early_limit} {
       set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
       dict lappend early [get_full_name $driver] [list $pin $arrival]
     }
@@ -513,7 +621,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     if {[llength $loads] == [llength $items] && [string match sg13g2_buf_* [get_property $cell ref_name]]} {
       set pins [get_pins -of_objects $cell -filter "direction == input"]
       lassign [centre [pin_points $pins]] x y
-      set delay [delay_cell $need]
+      set delay [delay_cell $need below]
     } else {
       # a buffer in front of the registers themselves is sized by their load, since a
       # sg13g2_buf_2 before six registers 300 um apart broke the clock-pin slew in route-3
@@ -523,7 +631,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       set delay [sized_buffer $points $x $y]
     }
     insert_buffer -buffer_cell $delay -load_pins $pins \
-      -location [list [microns $x] [microns $y]] -buffer_name clkdelay
+      -location [list [microns $x] [microns $y]] -buffer_name clkdelay_leaf
     incr inserted
   }
   incr leaf_cells $inserted
@@ -541,6 +649,7 @@ estimate_parasitics -placement
 detailed_placement
 
 report_clock_tree $build/cts/clock_tree.rpt slow
+report_always_on $build/cts/clock_tree.rpt
 report_timing_groups $build/cts/timing_before_repair.rpt slow
 if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
   write_stage cts tree
@@ -548,16 +657,33 @@ if {[info exists ::env(CTS_STOP)] && $::env(CTS_STOP) eq "tree"} {
 }
 
 # repair at the slow and fast corners together
-# with a margin, since routing read 0.45 ns worse than this estimate in route-1
+# with a setup margin, since routing read 0.45 ns worse than this estimate in route-1;
+# hold keeps 0.04 ns, since repair stops short of its own margin and the sign-off's
+# extraction reads hold up to 0.015 ns worse
+set before [lmap inst [$block getInsts] {$inst getName}]
 repair_timing -setup -skip_last_gasp -setup_margin 0.1
 if {[remove_rebuffer_chains]} {
   estimate_parasitics -placement
   repair_timing -setup -skip_last_gasp -setup_margin 0.1 -skip_buffering
 }
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.04
 detailed_placement
 check_placement -verbose
 
+# cells that repair added, by name
+set known {}
+foreach name $before {
+  dict set known $name 1
+}
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $known [$inst getName]]} continue
+  if {![regexp {^[a-z_]+} [$inst getName] prefix]} {
+    set prefix other
+  }
+  dict incr added $prefix
+}
+utl::report "Repair added [join [lmap {prefix count} $added {list $count $prefix}] {, }] cells."
+
 write_stage cts
 report_timing_groups $build/cts/timing.rpt slow
-report_always_on $build/cts/clock_tree.rpt
