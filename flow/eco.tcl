@@ -67,10 +67,11 @@ foreach inst [$block getInsts] {
     replace_cell [get_cells [$inst getName]] $cell
   }
 }
-# the extraction agrees with the sign-off's within 0.03 ns, which is the setup margin; hold
-# keeps 0.04 ns, since repair stops short of its own margin (0.02 ns left +0.009 ns in
-# route-7) and release 1.1's worst hold at sign-off was +0.042 ns
-repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -setup_margin 0.03
+# the setup margin is the extraction's agreement with the sign-off (0.03 ns) and what the
+# reroute after repair takes back, up to 0.13 ns in route-7 and extract-1, so that 0.03 ns
+# ended at -0.064 ns. Hold keeps 0.04 ns, since repair stops short of its own margin (0.02
+# ns left +0.009 ns in route-7) and release 1.1's worst hold at sign-off was +0.042 ns
+repair_timing -setup -skip_last_gasp -skip_buffering -skip_buffer_removal -setup_margin 0.16
 repair_timing -hold -hold_margin 0.04 -skip_buffer_removal
 detailed_placement
 
