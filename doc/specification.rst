@@ -12,7 +12,8 @@ The block is one flat hardened macro in IHP SG13G2, clocked at 140 MHz
 (7.14 ns), with eight ``RM_IHPSG13_1P_256x64_c2_bm_bist`` SRAMs. Ports, packet
 and beat formats, registers and ordering rules are in the interface manual.
 This document defines the arithmetic, the pipeline, the memories, clocking,
-reset, the floorplan and the power grid.
+reset, scan, the floorplan, the power grid and the clock tree, and the flow
+that builds the layout.
 
 Event processing
 ----------------
@@ -391,29 +392,78 @@ and change once per scan. No gates are added on the SRAM-to-multiplier path.
 Scan
 ----
 
-Scan flops replace every flop but the synchronizer's after synthesis. After
-global placement they are stitched into eight chains balanced within one flop,
-between ``scan_in[i]`` and ``scan_out[i]``, and shifted at 25 MHz with
-``test_mode`` and ``scan_en`` high. The flops behind one clock gate form a
-cluster. The chains take the clusters whole, one after another from the clock
-pin, each along a short path through its placed flops, and the sequence is cut
-into the eight chains. A shift path therefore passes from one gated tree to
-another only where a cluster ends, and its hold depends on the skew inside one
-tree. Each chain ends in an AND with ``test_mode``, which holds ``scan_out``
-low in functional mode.
+Scan flops replace every flop but the synchronizer's in the floorplan stage.
+After global placement they are stitched into eight chains balanced within one
+flop, between ``scan_in[i]`` and ``scan_out[i]``, and shifted at 25 MHz with
+``test_mode`` and ``scan_en`` high. Each chain ends in an AND with
+``test_mode``, which holds ``scan_out`` low in functional mode.
+
+The chains are ordered by clock gate, so that a shift path stays inside one
+gated tree and its hold depends on the skew of that tree alone. The flops
+behind one gate form a cluster, which the chains take whole. From the clock
+pin on, the next cluster is the one whose centre is nearest the last flop
+taken. Inside a cluster the path starts at the flop nearest that point and
+goes on to the nearest flop left, and 2-opt then exchanges any two hops for a
+shorter pair until none is left. The sequence is cut into eight chains whose
+lengths differ by one flop at most. A shift path passes from one gated tree
+to another only where a cluster ends.
+
+.. release 1.2 figure: shift paths between clock gates and scan wire on the final layout
+
+In run ``place-6`` (commit 2e9922e) the 6,825 scan flops formed 103 clusters
+and eight chains of 853 and 854 flops. Of the 6,817 shift paths, 102 crossed
+between gates, against 3,554 with the placement order of the flow before it
+(commit a40f8ad). The scan wire on the placed database grew by about 10%, to
+228,638 um from 207,307 um, because the largest clusters spread over much of
+the logic band.
+
+Tie cells
+~~~~~~~~~
 
 Every scan flop of the kit has an asynchronous reset, which the block does not
 use, so the ``RESET_B`` pin of every flop is tied high. With the SRAMs' test
 and delay pins and a few constant inputs of the logic, 8,298 pins are tied.
-Tie cells are shared after global placement, while the fences stand. A tie
-drives at most eight pins (the kit's fanout limit), all inside one placement
-region, each within 35 um of the tie (Manhattan distance), so that the tie
-nets stay short. The read registers that the placement stage then moves back
-to their SRAM pins join a tie near their new place, or new ties of their own.
+The floorplan stage gives every tied pin a tie of its own, and the placement
+stage then shares them. Unshared, the ties took about 60,200 um2, 6% of the
+standard-cell area, in release 1.1.
+
+A shared tie drives at most eight pins (the kit's fanout limit), all of one
+placement region and each within 35 um of the tie (Manhattan distance). The
+tie nets then stay short, and no tie joins a flood channel to the logic band.
+Ties are shared after global placement, while the fences stand. The tied pins
+of each polarity and region are grouped from west to east. A group starts at
+the westernmost free pin and takes the nearest free pins, and the farthest is
+dropped until every pin lies within reach of the point where the group's tie
+will stand, the median of the ties that the placer put beside its pins. A
+group that is not full is then dissolved into its neighbours wherever its
+pins fit. The tie nearest each group's median is kept and moved there, and
+the others are removed. A tie on a port stays as it is.
+
+The detailed placement stage moves every read register that lies more than
+100 um from its SRAM pin back to that pin, after the ties are shared. A tied
+pin that this leaves beyond 35 um of its tie joins the nearest tie of its
+polarity and region with room within reach. The pins left over are grouped
+into new ties by the same rule. Each tie keeps the name of its region once
+the fences are gone.
+
 Both steps write every tie's fanout and reach (``global_ties.rpt`` and
-``ties.rpt`` in ``build/crystal_processor/place/``) and stop the flow if a tie
-breaks one of these rules. Legalization then moves ties and pins by a few
-microns more.
+``ties.rpt`` in ``build/crystal_processor/place/``) and stop the flow with
+error FLW-72 if a tie drives more than eight pins or none, drives a pin of
+another region, or lies more than 35 um from one of its pins. The check was
+seen to stop on three copies broken on purpose (run ``place-5``). Legalization
+moves ties and pins after the check, and in run ``place-6`` it left 172 pins
+beyond 35 um of their tie, the farthest at 52.3 um. Most tie nets also leave
+Metal1 and Metal2 at global route (950 of 1,163 in run ``place-5``), because
+the pins of a tie span two or more flop widths along the rows and the router
+keeps most of Metal1 for pin access.
+
+.. release 1.2 figure: tie cells and their area on the final layout (make cell_growth)
+
+Run ``place-6`` shared the 8,298 pins among 1,177 ties, within the 1,040 to
+1,200 that the design review expects (finding 32). Run ``place-5``, before the
+moved read registers were followed, had 1,163 ties and about 51,800 um2 less
+cell area at placement than the flow before it. In its trials on the same
+placement a reach of 30 um gave 1,257 ties and 40 um gave 1,138.
 
 Floorplan
 ---------
@@ -481,9 +531,24 @@ the east end. The SRAMs block Metal1 to Metal4, so the flood increments,
 the maps' configuration traffic and the clock reach the flood channels through
 the middle gaps on Metal2 and Metal4.
 
+The floorplan stage fences each flood unit and its SRAM wrapper into their
+channel, and every other cell into the logic band, as exclusive placement
+regions. The fences stand through global placement. The detailed placement
+stage removes them before repair, since repair buffers join no region.
+
 The input pins lie on the west edge and the output pins on the east edge,
 within the height of the logic band. The clock, reset and scan pins are in the
-middle gap of the south edge.
+middle gap of the south edge. Every signal pin stands where release 1.1 has
+it, so that the chip's integration does not change. The floorplan stage
+places each signal pin at its shapes from release 1.1's pin table
+(``doc/release_1.1_pins.txt``, written by ``scripts/lef_pins.py`` from release
+1.1's LEF) and fixes it, and no later stage moves a pin. The stage stops if a
+port has no place in the table, a pin of the table is not a port, or a line
+of the table cannot be read. The supply pins come from the power grid.
+``make pin_check``, which ``make views`` also runs, holds the LEF of the final
+layout to the table: outline, pins, pin shapes and pin order, antenna lines
+aside. The LEF of the floorplan passed it at commit 15ed326. No final layout
+of release 1.2 has been checked yet.
 
 Power grid
 ----------
@@ -499,59 +564,61 @@ Clock tree
 ----------
 
 The clock pin is in the middle of the south edge. Insertion delay must stay
-within 2.7 ns and skew within 0.6 ns at the slow corner, because the chip
-balances the digitizer and packetizer trees to that figure. The tree aims at
-about 2.55 ns and 0.5 ns after the tree is built, since routing and the ECO
-rounds move both.
+within 2.7 ns and skew within 0.6 ns at the slow corner, over every register
+and SRAM clock pin, because the chip balances the digitizer and packetizer
+trees to that figure. On the placement's wire estimates the tree stage aims at
+2.5 ns or less and a skew of 0.35 ns or less, since routing and repair moved
+release 1.0's arrivals by up to 0.12 ns and widened its skew from 0.307 to
+0.474 ns (run ``route-7``).
 
-The tree has two parts. An always-on tree carries the clock from the pin to
-one hub for each unit (each SRAM wrapper and each flood unit counts as a unit),
-and the tree stage places every clock gate of the unit at its hub. Below each
-gate the tree builder makes one tree for the gate's registers, which switches
-only while the gate is open, and the always-on tree switches only the trunk,
-the hub buffers and the wire from the hubs to the gates, whatever the load.
-The installed builder moves each gate to the root of its own tree, so the
-gates do not stay at their hubs: on the final layout of ``route-3``, 72 of the
-111 gates stand more than 50 um from their hub, 34 more than 200 um, and the
-farthest 652 um. The wire from the hubs to the gates (5,979 um of
-half-perimeter) is then always on, and part of the distance that the plan
-carries below the gates is carried above them. Moving the gates back to their
-hubs after the builder was tried (run ``tree-2``): it lowered the always-on
-power by about 0.1 mW but raised the latest arrival to 2.901 ns at the tree
-stage, over the limit, since each gate then drives the long wire to its tree
-from its own weak output. The gates stay where the builder puts them.
+The tree has two parts, both built by the project's own script in the tree
+stage. The always-on tree carries the clock from the pin to the 111 clock
+gates and to the three free-running synchronizer flops, and switches in every
+cycle whatever the load. Below each gate a gated tree reaches the gate's
+registers and switches only while the gate is open. Every buffer is sized by
+its estimated load, which is the slow-corner input capacitance of the pins
+that it drives and 0.145 fF/um of star wire on the clock layers:
+``sg13g2_buf_4`` up to 40 fF, ``sg13g2_buf_8`` up to 100 fF and
+``sg13g2_buf_16`` above. The kit's fanout limit of 8 holds on clock nets too.
 
-The hub of a unit is at the centre of the registers behind its gates. The
-hub buffers drive at most eight gate clock pins each, grouped by position, and
-the trunk above them joins at most six branches at each level, with each buffer
-at the centre of the branches it drives. One buffer at the clock pin drives the
-trunk up the middle gap. Every buffer is sized by its estimated load (5 fF a
-pin and 0.145 fF/um of star wire on the clock layers): ``sg13g2_buf_4`` up to
-40 fF, ``sg13g2_buf_8`` up to 100 fF and ``sg13g2_buf_16`` above. The kit's
-fanout limit of 8 holds on clock nets too, so the builder's leaf clusters take
-at most eight registers, and a tree buffer with more loads gets one buffer for
-each group of eight.
+Gated trees
+~~~~~~~~~~~
 
-Delay that balances the trees goes where it switches only while a gate is
-open. Delay cells (``sg13g2_dlygate4sd3_1``, about 0.55 ns at the slow corner,
-``sg13g2_dlygate4sd1_1``, about 0.25 ns, and ``sg13g2_buf_2``, about 0.1 ns)
-stand between a gate and its tree until the gate's latest register is within
-0.1 ns of the latest register of the block. A leaf buffer whose registers are
-all more than 0.2 ns ahead of the latest gets a delay cell at its input, so
-that the near and far ends of a wide bank come together. The SRAM clock pins
-and the registers that capture the SRAM read data aim 0.15 ns earlier than
-the rest, because the table reads into the multipliers end in the engine's
-banks within the same cycle, and the SRAM read paths have that time to spare.
-The pin and control gates of each SRAM wrapper take their balancing delay at
-the gate's clock input instead: their enables carry a request from a unit up
-to 1,750 um away, and a gate clocked as late as the request's launching
-register leaves the enable the cycle (in run ``tree-2`` the worst enable
-before repair went from -1.533 to -1.163 ns, for 22 delay cells and about
-0.1 mW on the always-on tree).
-The three synchronizer flops, the only free-running registers, hang on the hub
-of their unit behind a chain of delay cells of their own.
+The registers of a gate are split by position into leaf groups of at most
+eight, each split across the wider side of the set, so that every group but a
+few is full. A group whose registers spread over more than 150 um of width and
+height together is split again. Each group gets a leaf buffer at its centre.
+The leaf buffers are grouped in the same way, at most eight under one buffer,
+level by level up to a single root buffer, and the gate is placed at the root.
+The gate's weak output then drives no long wire. With the gates at their
+units' hubs instead, each driving the wire to its tree, the latest arrival
+rose to 2.901 ns (run ``tree-2``).
 
-.. list-table:: Always-on tree of the frozen netlist with its control gates
+A gated tree thus holds about one leaf buffer for every eight registers, and
+its only balancing delay stands at its root and at early leaves. The tree
+builder of release 1.0 made more than twice the 853 leaf buffers that the
+fanout limit needs and balanced them with 639 delay cells (section Release
+1.0). On release 1.0's final layout its gated buffers took 12.75 mW at full
+load, more than the 6,823 register clock pins (10.04 mW, run ``route-7``).
+
+Always-on tree
+~~~~~~~~~~~~~~
+
+The always-on tree reaches each unit at hub buffers, each SRAM wrapper and
+each flood unit counting as a unit. A hub buffer drives at most eight gate
+clock pins or free registers of its unit, grouped by position, and stands at
+their centre. Above the hubs, levels of at most six branches, each buffer at
+the centre of the branches that it drives, end in one trunk buffer, and a
+``sg13g2_buf_16`` at the clock pin drives the trunk up the middle gap. Once
+both parts stand, ``repair_clock_nets`` buffers the long nets of the trunk and
+of wide banks. Since every gate stands at the root of its own tree, the wire
+from the hub buffers to the gates is always on. The always-on tree carries no
+balancing delay but that of the SRAM wrappers' pin and control gates and of
+the synchronizer flops (section Balancing).
+
+.. release 1.2 figure: always-on tree by level (buffers, loads, wire) from the tree stage's clock_tree.rpt
+
+.. list-table:: Always-on tree of release 1.0 (tree stage of run ``route-7``)
    :header-rows: 1
 
    * - Level
@@ -576,21 +643,290 @@ of their unit behind a chain of delay cells of their own.
        of four delay cells to the synchronizer
      - 5,829
 
-The wire is the half-perimeter of the nets that each level drives. These
-figures, and those below, are the tree stage's in run ``route-7`` (commit
-d5fa7c4, release 1.0). The 30 buffers and 25 delay cells that switch in every
-cycle take an estimated 1.17 mW at the typical corner, and the 111 gate clock
-pins about 0.24 mW more. Against a full load of about 32 mW of standard-cell
-power this leaves the always-on clock at about 4.5% of it, inside the idle
-limit of 15%. Below the gates the builder placed 1,959 buffers, including 78
-that split loads over the fanout limit and 88 for far registers; the balancing
-added 172 delay cells below the gates, 21 at the clock inputs of the SRAM
-wrappers' pin and control gates and 467 at early leaves (51
-``sg13g2_dlygate4sd3_1``, 41 ``sg13g2_dlygate4sd1_1``, 480 ``sg13g2_buf_2``,
-72 ``sg13g2_buf_4`` and 16 ``sg13g2_buf_8`` in all, the synchronizer's four
-included). The late arrivals at the slow corner span 2.136 to 2.444 ns (skew
-0.307 ns) at the tree stage, and 1.932 to 2.406 ns (skew 0.474 ns) on the
-final layout with its SPEF.
+The wire is the half-perimeter of the nets that each level drives.
+
+.. release 1.2 figure: always-on cells and gate clock pins, power at the typical corner and share of full load
+
+In release 1.0 the 30 buffers and 25 delay cells that switch in every cycle
+took an estimated 1.17 mW at the typical corner at the tree stage, and the 111
+gate clock pins about 0.24 mW more (run ``route-7``). Against a full load of
+about 32 mW of standard-cell power, the always-on clock was about 4.5% of it,
+inside the idle limit of 15%.
+
+Balancing
+~~~~~~~~~
+
+Delay that balances the trees goes where it switches only while a gate is
+open. The latest register arrival of the block, with the SRAM lead counted
+(section SRAM lead and hold), is taken once before any delay is added. Every
+gate then gets a delay cell at its root, between the gate and its root buffer,
+which brings its latest register to 0.1 ns below the block's latest. A gate
+whose latest register already lies between 0.04 ns below that aim and the
+block's latest gets no cell. Where the longest cell leaves a tree early, a
+second cell follows the first. Because the latest is fixed before balancing,
+a cell that overshoots is sized down again instead of being followed by every
+other tree, and the insertion delay is that of the slowest gated tree.
+
+.. list-table:: Delay cells, as the tree stage counts them at the slow corner
+   :header-rows: 1
+
+   * - Cell
+     - Delay (ns)
+   * - ``sg13g2_dlygate4sd3_1``
+     - 0.65
+   * - ``sg13g2_dlygate4sd2_1``
+     - 0.34
+   * - ``sg13g2_dlygate4sd1_1``
+     - 0.26
+   * - ``sg13g2_buf_2``
+     - 0.13
+
+A delay cell's load makes it faster or slower than the table, so each pass
+measures the delay of every root cell in place and resizes the cell by the
+ratio of that delay to the table's. A cell that has been resized twice stays,
+since it would swing between two sizes. The passes end when none adds or
+resizes a cell, after eight at most, and the cells are legalized and the wires
+estimated again after each pass.
+
+Three kinds of sink take their delay elsewhere.
+
+* The pin and control gates of each SRAM wrapper take it at the gate's clock
+  input, on the always-on tree. Their enables carry a request from a unit up
+  to 1,750 um away, and a gate clocked ahead of the register that launches the
+  request loses the enable's cycle. In release 1.0's flow this took the worst
+  enable before repair from -1.533 to -1.163 ns, for 22 delay cells and about
+  0.1 mW (run ``tree-2``).
+* The three synchronizer flops take delay cells in front of them, on the
+  always-on tree.
+* Early leaves. A bank that stretches along an SRAM strip (read, pin and lane
+  registers) reaches its near registers well before its far ones. After the
+  roots are balanced, a leaf buffer whose registers all arrive more than
+  0.25 ns before the block's latest gets a delay cell at its input, the
+  longest that stays within the aim of 0.1 ns below the latest. A need under
+  0.08 ns gets no cell. Early registers that share their driver with later
+  ones get a buffer of their own, sized by their load, because a
+  ``sg13g2_buf_2`` in front of six registers 300 um apart broke the clock-pin
+  slew in run ``route-3``. At most three passes are made.
+
+The constraints are then read again, so that the port budgets count from the
+mean clock arrival of the built tree, as in the sign-off.
+
+SRAM lead and hold
+~~~~~~~~~~~~~~~~~~
+
+The SRAM clock pins and the registers that capture the SRAM read data aim
+0.2 ns ahead of the other registers, within 0.04 ns and never later. A gate
+whose tree holds an SRAM clock pin or a read register takes the lead for its
+whole tree. The table reads into the multipliers end in the engine's banks
+within the same cycle, and the early launch from the read registers gives
+those paths the time. The SRAM read itself loses nothing, since the SRAM and
+its read registers move together.
+
+The lead also gives the SRAM inputs hold. An SRAM input needs 0.34 to 0.42 ns
+of hold at the fast corner and about 1.0 ns at the slow one. Before repair,
+release 1.0's tree missed hold at the SRAM pins by up to 1.05 ns at the slow
+corner and 0.331 ns at the fast one, with a lead of 0.15 ns (design review,
+finding 27). Clock delay grows about 2.2 times from the fast corner to the
+slow one, so meeting that hold with the clock alone would take about 0.72 ns
+more lead at the slow corner, past the skew limit. Release 1.1's skew of
+0.463 ns left about 0.14 ns of further lead below the limit, of which the lead
+takes 0.05 ns, and hold repair puts delay cells at the SRAM inputs for the
+rest. The lead costs hold on the paths from the read registers, and setup on
+the SRAM writes, which kept 4.8 ns in mode ``func`` in release 1.0's flow
+(design review, finding 22).
+
+Hold is repaired at the slow and fast corners together, at the tree stage,
+after global routing and in each repair round, with the margins given in
+section Timing closure. The flow times mode ``implementation``, which is
+``func`` with ``scan_en`` left free, so that the shift paths are repaired in
+the same passes.
+
+.. release 1.2 figure: hold buffers on the final layout (make cell_growth), worst hold at the SRAM pins before repair at both corners
+
+In release 1.0, hold repair left 2,746 hold buffers (44,841 um2) on the final
+layout (run ``route-7``).
+
+Tree report
+~~~~~~~~~~~
+
+The tree stage writes ``cts/clock_tree.rpt``: the late arrivals at the slow
+corner without and with the SRAM clock pins, the arrival at every SRAM clock
+pin, the clock network's cells by kind (leaf, upper, root delay, leaf delay
+and always-on) with their area, and the always-on tree level by level with
+its power at the typical corner. ``CTS_STOP=tree`` ends the stage after the
+tree and its reports, before repair, for trials.
+
+.. release 1.2 figure: tree stage of the first full run (insertion, skew, cells by kind, clock power at full load, worst setup and enable after repair)
+
+.. list-table:: Tree stage on a placement of the present RTL, trial of commit 37d066e (slow corner, estimated wires)
+   :header-rows: 1
+
+   * - Figure
+     - Tree builder of release 1.1's flow
+     - Gated trees
+   * - Insertion delay (ns)
+     - 2.291 to 2.599
+     - 2.170 to 2.507
+   * - Skew (ns)
+     - 0.308
+     - 0.337 (0.339 with the SRAM clock pins)
+   * - Buffers below the gates
+     - 1,966
+     - 1,257 leaf and 239 upper
+   * - Delay cells
+     - 687
+     - 149 at the roots, 288 at early leaves and 41 at the clock inputs of
+       the SRAM wrappers' pin and control gates
+   * - Clock network at full load (mW)
+     - 14.1
+     - 7.2
+   * - Worst setup after the stage's repair (ns)
+     - -0.391
+     - -0.369 (``result_stage.doi1``)
+   * - Worst clock-gate enable after repair (ns)
+     - -0.019
+     - -0.152 (``table_ram2.pin_gate``)
+
+The clock power is that of ``make power``, with bench activity, on the
+tree-stage netlist with an estimated SPEF. The gated trees miss the insertion
+aim by 7 ps, and their latest register lies below
+``input_stage.packet_gate``, which balancing cannot make earlier. The SRAM
+wrappers' pin and control gates take 41 always-on delay cells at their clock
+inputs, against 21 in release 1.0, and their worst enable after repair is
+0.13 ns worse than with the tree builder.
+
+Implementation flow
+-------------------
+
+The layout is built from the RTL by the project's flow, one Yosys or OpenROAD
+script for each stage, run by make, with a database saved after each stage. A
+stage runs again when the content of one of its inputs changes, and the same
+commit writes the same netlists and databases byte for byte.
+
+.. list-table:: Stages of the flow
+   :header-rows: 1
+
+   * - Stage
+     - Make target
+     - Work
+   * - Synthesis
+     - ``synth``
+     - Yosys with the kit's Liberty, generated names renumbered in a fixed order
+   * - Floorplan
+     - ``floorplan``
+     - Outline, SRAMs, fences, signal pins from release 1.1's pin table, scan flops, a tie for each tied pin, power grid
+   * - Global placement
+     - ``global_place``
+     - Timing- and routability-driven placement at a density of 0.60 inside the fences, scan chains, shared ties
+   * - Detailed placement
+     - ``place``
+     - Fences removed, read registers at their SRAM pins, ties rejoined, port buffers, repair of slew, capacitance, fanout and setup, legalization
+   * - Tree stage
+     - ``cts``
+     - Always-on and gated trees, balancing, repair of setup and hold
+   * - Global route
+     - ``groute``
+     - Global routing, then repair of slew, capacitance, setup and hold on its parasitics
+   * - Detailed route
+     - ``route``
+     - Antenna diodes, fill, detailed routing
+   * - Repair rounds
+     - ``eco``
+     - Two rounds of extraction, repair and routing of the changed nets, with antenna repair in the last
+   * - Finish
+     - ``finish``
+     - Final database and GDS
+
+Timing closure
+~~~~~~~~~~~~~~
+
+Every stage after synthesis times the standard cells with the flow platform's
+Liberty, which the sign-off uses. The kit's own Liberty gives each pin
+capacitance a range of about 10% either way. On release 1.0's final database
+with the same SPEFs it read setup 0.166 ns and hold 0.015 to 0.027 ns worse
+than the sign-off (commit 1a7eebe), so that the flow repaired against a
+stricter figure than the one judged. Synthesis keeps the kit's Liberty.
+
+Repair also works to limits of its own. It keeps slew within 0.75 ns,
+because repair to the kit's 2.5 ns leaves slow edges on long nets behind the
+weakest buffers, keeps the kit's fanout limit of 8, and adds margins of 10% on
+slew and capacitance. Setup and hold are repaired at the slow and fast corners
+together.
+
+.. list-table:: Repair margins
+   :header-rows: 1
+
+   * - Stage
+     - Parasitics
+     - Setup margin (ns)
+     - Hold margin (ns)
+   * - Detailed placement
+     - Placement estimate, ideal clock
+     - 0
+     - no hold repair
+   * - Tree stage
+     - Placement estimate, propagated clock
+     - 0.1
+     - 0.04
+   * - Global route
+     - Global routes
+     - 0.05
+     - 0.05
+   * - Repair rounds
+     - The flow's extraction of the routed database
+     - 0.16
+     - 0.04
+
+The tree stage keeps a setup margin of 0.1 ns because the routed database read
+0.45 ns worse than the estimate at the tree stage in run ``route-1``. The
+setup margin of the repair rounds is the agreement that ``make timing_table``
+requires between the flow's timing and the sign-off's, 0.03 ns, plus what the
+reroute after repair takes back, up to 0.13 ns in run ``route-7``. With a
+margin of 0.03 ns alone, two rounds on release 1.0's routed database repaired
+setup to +0.039 and +0.033 ns, and each reroute took that back to -0.047 and
+-0.064 ns, which the sign-off read too (the trial behind commit 6e66a33). The
+hold margin stays at 0.04 ns or more, because repair stops short of its own
+margin (0.02 ns left +0.009 ns in run ``route-7``) and release 1.1's worst
+hold at sign-off was +0.042 ns. Only the setup margin follows the agreement
+(design review, finding 31).
+
+In the repair rounds, setup repair only sizes and swaps cells, since
+rebuffering stopped on a net that the global router could not rebuild
+(RSZ-0074). The buffers that slew and capacitance repair adds are sized by
+the span of their loads, because their nets have no parasitics until they are
+routed (in run ``route-4`` a ``sg13g2_buf_1`` drove 0.34 pF after routing).
+Every net of a changed or moved cell is routed again, and with them every net
+at an SRAM or port pin, whose off-grid jogs the router cannot read back
+(DRT-1010). The constraints are read on the extracted parasitics and the
+SPEFs are read again after them. The port budgets count from the register
+nearest the mean clock arrival, which moved port slacks by up to 0.03 ns when
+it was picked on estimated wires, and a load set on a net that was already
+timed is seen only once the parasitics are read again.
+
+``make timing_table`` gives the worst and total setup and hold slack of a
+routed database in every mode and corner, in one session for each with that
+corner's libraries alone and the SPEF read before and after the constraints,
+as the sign-off times them. With ``TABLE_SIGNOFF`` naming a sign-off output
+folder of the same database, it sets each worst setup and hold beside the
+sign-off's figure and fails when the two differ by more than 0.03 ns, when a
+figure or row is missing, when a line cannot be read, or when the sign-off
+read another database. ``make signoff`` does not run it.
+
+.. release 1.2 figure: make timing_table against the sign-off on release 1.2's final database
+
+On release 1.0's and release 1.1's final databases the flow agreed with their
+sign-off within 0.0005 ns at every corner in both modes (commit 69fb6fc). With
+the kit's Liberty, setup at the slow corner in mode ``func`` had read 0.166
+and 0.205 ns worse.
+
+The record of the sign-off's main figures (``runs/signoff.csv``) holds
+release 1.0's figures for the block, from run ``route-7``. A release sign-off
+requires the figures within 2% of the record, release 1.2 aims at about 7%
+less cell area than release 1.0's 997,869 um2, and the command refuses
+``--record`` together with ``--release``. Release 1.2's record is therefore
+written by a sign-off run of its own with ``--record`` on release 1.2's
+database, and committed before the clean release run (design review,
+finding 30).
 
 Release history
 ---------------
@@ -601,7 +937,53 @@ keeps that layout and adds a late and an early timing model for each corner
 and mode, and the bench run ``ready_reset``. Release 1.1 adds the flood
 energy gate to release 1.0's layout as a functional ECO. Release 1.2 is a new
 implementation of release 1.1's function by the whole flow from the RTL,
-which holds the gate, with the same outline and pins.
+which holds the gate, with the same outline and pins. Its flow differs from
+release 1.0's in the shared tie cells, the chains ordered by clock gate, the
+gated trees built by the project's script, the flow platform's Liberty in
+every stage after synthesis, the margins of the repair rounds, and the signal
+pins taken from release 1.1's pin table. The sections above describe release
+1.2's flow.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0's flow gave every tied pin a tie of its own (8,293 ties on the
+final layout of run ``route-7``) and stitched the chains in a serpentine over
+the placed flops, so that about half of the shift paths ran from one gated
+tree into another. The flow's pin placer put the signal pins in their edge
+regions, the last time after a first global placement. Every stage timed the
+standard cells with the kit's Liberty. The repair rounds repaired with a
+setup margin of 0.1 ns and a hold margin of 0.02 ns, and the tree stage
+repaired hold with a margin of 0.03 ns.
+
+Below the gates the installed tree builder (``clock_tree_synthesis``) made
+the trees, with leaf clusters of at most eight registers. The tree stage
+placed every clock gate at its unit's hub, and the builder then moved each
+gate to the root of its own tree. On the final layout of run ``route-3``, 72
+of the 111 gates stood more than 50 um from their hub, 34 more than 200 um,
+and the farthest 652 um, so the wire from the hubs to the gates (5,979 um of
+half-perimeter) was always on. Moving the gates back to their hubs after the
+builder (run ``tree-2``) lowered the always-on power by about 0.1 mW but
+raised the latest arrival to 2.901 ns, and the gates stayed where the builder
+put them.
+
+Delay cells between each gate and its tree brought the gate's latest register
+within 0.1 ns of the block's latest, and a leaf buffer whose registers were
+all more than 0.2 ns ahead of the latest got a delay cell at its input. The
+SRAM clock pins and the read registers aimed 0.15 ns early. From commit
+d5fa7c4 on (run ``tree-2``) the pin and control gates of the SRAM wrappers
+took their balancing delay at their clock input. At the tree stage of run
+``route-7`` the builder placed 1,959 buffers below the gates, including 78
+that split loads over the fanout limit and 88 for far registers. The balancing
+added 172 delay cells below the gates, 21 at the clock inputs of the SRAM
+wrappers' pin and control gates and 467 at early leaves (51
+``sg13g2_dlygate4sd3_1``, 41 ``sg13g2_dlygate4sd1_1``, 480 ``sg13g2_buf_2``,
+72 ``sg13g2_buf_4`` and 16 ``sg13g2_buf_8`` in all, the synchronizer's four
+included). The late arrivals at the slow corner spanned 2.136 to 2.444 ns
+(skew 0.307 ns) at the tree stage, and 1.932 to 2.406 ns (skew 0.474 ns) on
+the final layout with its SPEF. At full load the clock network took 14.36 mW
+of 31.90 mW of standard-cell power (``make power``, run ``route-7``). Release 1.1 kept this
+tree and added its five new flops at the leaves of their banks' trees.
 
 Release 1.1
 ~~~~~~~~~~~
