@@ -373,3 +373,131 @@ rows above as 24 to 26.
      - ``make scan_shift`` on the ECO'd netlist against the ECO's chain
        report, every chain within one flop, in runs ``flood-2`` and
        ``release-1.1``.
+
+Findings on release 1.2
+-----------------------
+
+The plan of release 1.2, a new implementation of release 1.1's function with
+the same outline and pins and with less power and area, was reviewed in the
+same way, on the block as built at release 1.1. The review found the area and
+power targets within reach, and tie sharing sound within the fanout limit. The
+review of the release 1.2 plan numbers its findings 17 to 22; here they follow
+the rows above as 27 to 32. No final layout of release 1.2 has been built, so
+on release 1.2 the checks named below have run at placement or at the tree
+stage at most.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 27
+     - SRAM input hold met by the clock. Before repair the worst hold at the
+       SRAM pins is -1.05 ns at the slow corner and -0.331 ns at the fast
+       one, with the SRAM clocks already 0.15 ns ahead. Clock delay grows
+       about 2.2 times from the fast corner to the slow one, so the
+       fast-corner hold alone needs about 0.72 ns more lead at the slow
+       corner, past the 0.6 ns skew limit. Release 1.1's skew takes 0.463 ns
+       of the limit, which leaves about 0.14 ns.
+     - serious
+     - The SRAM clocks and the read registers lead by 0.2 ns, within 0.04 ns
+       and never later, and hold repair puts delay cells at the SRAM inputs
+       for the rest.
+     - The tree stage's report of the arrivals with the SRAM clock pins
+       (skew 0.339 ns with them and 0.337 ns without in the trial of commit
+       37d066e), the hold at every SRAM input before repair at both corners
+       from the clock check script with ``CLOCK_CHECKS``, and
+       ``make clock_check`` on the final layout, which counts the SRAM clock
+       pins among the sinks at every corner. The last two have not run on
+       release 1.2.
+
+       .. release 1.2 run
+   * - 28
+     - Tree-stage aim of 2.55 ns and 0.5 ns of skew. Release 1.0's tree
+       reached 2.444 ns and 0.307 ns at the tree stage, and routing and
+       repair widened the skew to 0.474 ns and moved arrivals by up to
+       0.12 ns, so a 0.5 ns tree ends near 0.67 ns. The read, pin and lane
+       registers stretch along a 784 um SRAM strip and cannot form a compact
+       cluster. The path from a read register into
+       ``likelihood_engine.partial`` (+0.149 ns at the sign-off of
+       ``route-7``) failed by 0.405 ns in trial 6 of run ``tree-1``, whose
+       read register clock came 0.17 ns after its capture.
+     - serious
+     - The tree stage aims at 2.5 ns or less and a skew of 0.35 ns or less.
+       A leaf whose registers are all more than 0.25 ns ahead of the latest
+       gets a delay at its input, so a bank along an SRAM strip keeps its
+       near leaves late enough.
+     - The tree stage's clock report (trial of commit 37d066e on a placement
+       of the present RTL: 2.170 to 2.507 ns, skew 0.337 ns, 7 ps over the
+       insertion aim), ``make clock_check`` on the final layout at every
+       corner, and the setup of ``likelihood_engine.partial`` at the slow
+       corner in the sign-off. The last two have not run on release 1.2.
+
+       .. release 1.2 run
+   * - 29
+     - The 21 delay cells at the clock inputs of the SRAM wrappers' pin and
+       control gates counted as gated, to move below the gates. A gate
+       clocked up to 0.9 ns ahead of the register that launches its request
+       loses the enable's cycle. Without them the worst enable before repair
+       was -1.533 ns, against -1.163 ns with them (run ``tree-2``).
+     - serious
+     - The delays stay at the gates' clock inputs on the always-on tree. If
+       they have to change, the RTL change that removes the control gate's
+       extra OR level is made first. That change is not made.
+     - Setup of every clock-gate enable at the slow corner in modes ``func``
+       and ``shift``, at the tree stage (clock check script with
+       ``CLOCK_CHECKS``) and in the sign-off. In the trial of commit 37d066e
+       these gates took 41 delay cells at their clock inputs, against 21 in
+       ``route-7``, and the worst enable after the stage's repair was
+       -0.152 ns (``table_ram2.pin_gate``), against -0.019 ns with release
+       1.1's flow on the same placement. The sign-off has not run on release
+       1.2.
+
+       .. release 1.2 run
+   * - 30
+     - The record renewed by the release run. ``--release`` holds the main
+       figures within 2% of the record, release 1.2's area target of
+       930,000 um2 lies about 7% below release 1.0's 997,869 um2, and the
+       command refuses ``--record`` with ``--release``.
+     - moderate
+     - The record is renewed by a sign-off run of its own with ``--record``
+       on release 1.2's database, and committed before the clean release
+       run.
+     - The release run's ``record`` group, not yet run.
+
+       .. release 1.2 run
+   * - 31
+     - Hold margins cut to the measured difference between the flow's
+       extraction and the sign-off's (0.015 ns). Repair stops short of its
+       own margin (0.02 ns left +0.009 ns in ``route-7``), so a fast-corner
+       path that the flow reads 0.03 ns optimistic ends near -0.026 ns.
+       Release 1.1's worst hold at sign-off is +0.042 ns.
+     - moderate
+     - The hold margin stays at 0.04 ns at the tree stage and in the repair
+       rounds, and at 0.05 ns after global routing. Only the setup margin of
+       the repair rounds follows the agreement with the sign-off (0.03 ns,
+       and 0.13 ns for what the reroute takes back).
+     - ``make timing_table`` with ``TABLE_SIGNOFF`` on the final database,
+       against the sign-off's hold at every corner in both modes, which fails
+       on a difference over 0.03 ns. On release 1.0's and 1.1's final
+       databases it agreed within 0.0005 ns (commit 69fb6fc). It is not part
+       of ``make signoff`` and has not run on release 1.2.
+
+       .. release 1.2 run
+   * - 32
+     - About 1,000 ties, fewer than the 1,038 that 8,298 pins need at eight
+       each. A tie also cannot serve pins in two exclusive flood regions.
+     - minor
+     - 1,040 to 1,200 ties, each driving at most eight pins of one placement
+       region within 35 um, checked by the flow after each sharing step.
+     - The flow's tie check, seen to stop on three broken copies in run
+       ``place-5``, and the tie count at placement: 1,163 ties in
+       ``place-5`` and 1,177 in ``place-6``. The sign-off's fanout check and
+       the tie count of ``make cell_growth`` on the final layout have not run
+       on release 1.2.
+
+       .. release 1.2 run
