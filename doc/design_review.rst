@@ -409,10 +409,10 @@ stage at most.
        for the rest.
      - The tree stage's report of the arrivals with the SRAM clock pins
        (skew 0.339 ns with them and 0.337 ns without in the trial of commit
-       37d066e), the hold at every SRAM input before repair at both corners
+       37d066e), the hold at each SRAM input before repair at both corners
        from the clock check script with ``CLOCK_CHECKS``, and
        ``make clock_check`` on the final layout, which counts the SRAM clock
-       pins among the sinks at every corner. The last two have not run on
+       pins among the sinks at all corners. The last two have not run on
        release 1.2.
 
        .. release 1.2 run
@@ -464,7 +464,7 @@ stage at most.
        930,000 um2 lies about 7% below release 1.0's 997,869 um2, and the
        command refuses ``--record`` with ``--release``.
      - moderate
-     - The record is renewed by a sign-off run of its own with ``--record``
+     - The record is renewed by a separate sign-off run with ``--record``
        on release 1.2's database, and committed before the clean release
        run.
      - The release run's ``record`` group, not yet run.

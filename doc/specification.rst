@@ -423,8 +423,8 @@ Tie cells
 Every scan flop of the kit has an asynchronous reset, which the block does not
 use, so the ``RESET_B`` pin of every flop is tied high. With the SRAMs' test
 and delay pins and a few constant inputs of the logic, 8,298 pins are tied.
-The floorplan stage gives every tied pin a tie of its own, and the placement
-stage then shares them. Unshared, the ties took about 60,200 um2, 6% of the
+The floorplan stage puts a tie beside each tied pin, and the placement stage
+then shares them. Unshared, the ties took about 60,200 um2, 6% of the
 standard-cell area, in release 1.1.
 
 A shared tie drives at most eight pins (the kit's fanout limit), all of one
@@ -433,20 +433,20 @@ tie nets then stay short, and no tie joins a flood channel to the logic band.
 Ties are shared after global placement, while the fences stand. The tied pins
 of each polarity and region are grouped from west to east. A group starts at
 the westernmost free pin and takes the nearest free pins, and the farthest is
-dropped until every pin lies within reach of the point where the group's tie
+dropped until all pins lie within reach of the point where the group's tie
 will stand, the median of the ties that the placer put beside its pins. A
 group that is not full is then dissolved into its neighbours wherever its
 pins fit. The tie nearest each group's median is kept and moved there, and
 the others are removed. A tie on a port stays as it is.
 
-The detailed placement stage moves every read register that lies more than
+The detailed placement stage moves each read register that lies more than
 100 um from its SRAM pin back to that pin, after the ties are shared. A tied
 pin that this leaves beyond 35 um of its tie joins the nearest tie of its
 polarity and region with room within reach. The pins left over are grouped
 into new ties by the same rule. Each tie keeps the name of its region once
 the fences are gone.
 
-Both steps write every tie's fanout and reach (``global_ties.rpt`` and
+Both steps report the fanout and reach of each tie (``global_ties.rpt`` and
 ``ties.rpt`` in ``build/crystal_processor/place/``) and stop the flow with
 error FLW-72 if a tie drives more than eight pins or none, drives a pin of
 another region, or lies more than 35 um from one of its pins. The check was
@@ -532,7 +532,7 @@ the maps' configuration traffic and the clock reach the flood channels through
 the middle gaps on Metal2 and Metal4.
 
 The floorplan stage fences each flood unit and its SRAM wrapper into their
-channel, and every other cell into the logic band, as exclusive placement
+channel, and all other cells into the logic band, as exclusive placement
 regions. The fences stand through global placement. The detailed placement
 stage removes them before repair, since repair buffers join no region.
 
@@ -564,14 +564,14 @@ Clock tree
 ----------
 
 The clock pin is in the middle of the south edge. Insertion delay must stay
-within 2.7 ns and skew within 0.6 ns at the slow corner, over every register
-and SRAM clock pin, because the chip balances the digitizer and packetizer
+within 2.7 ns and skew within 0.6 ns at the slow corner, over all register
+and SRAM clock pins, because the chip balances the digitizer and packetizer
 trees to that figure. On the placement's wire estimates the tree stage aims at
 2.5 ns or less and a skew of 0.35 ns or less, since routing and repair moved
 release 1.0's arrivals by up to 0.12 ns and widened its skew from 0.307 to
 0.474 ns (run ``route-7``).
 
-The tree has two parts, both built by the project's own script in the tree
+The tree has two parts, both built by the project's script in the tree
 stage. The always-on tree carries the clock from the pin to the 111 clock
 gates and to the three free-running synchronizer flops, and switches in every
 cycle whatever the load. Below each gate a gated tree reaches the gate's
@@ -585,16 +585,18 @@ Gated trees
 ~~~~~~~~~~~
 
 The registers of a gate are split by position into leaf groups of at most
-eight, each split across the wider side of the set, so that every group but a
-few is full. A group whose registers spread over more than 150 um of width and
+eight, each split across the wider side of the set, so that nearly all groups
+are full. A group whose registers spread over more than 150 um of width and
 height together is split again. Each group gets a leaf buffer at its centre.
 The leaf buffers are grouped in the same way, at most eight under one buffer,
 level by level up to a single root buffer, and the gate is placed at the root.
-The gate's weak output then drives no long wire. With the gates at their
+A gate with a single sink, such as the clock gate of an SRAM, drives it
+directly and stands at its pin. The gate's weak output then drives no long
+wire. With the gates at their
 units' hubs instead, each driving the wire to its tree, the latest arrival
 rose to 2.901 ns (run ``tree-2``).
 
-A gated tree thus holds about one leaf buffer for every eight registers, and
+A gated tree thus holds about one leaf buffer per eight registers, and
 its only balancing delay stands at its root and at early leaves. The tree
 builder of release 1.0 made more than twice the 853 leaf buffers that the
 fanout limit needs and balanced them with 639 delay cells (section Release
@@ -611,7 +613,7 @@ their centre. Above the hubs, levels of at most six branches, each buffer at
 the centre of the branches that it drives, end in one trunk buffer, and a
 ``sg13g2_buf_16`` at the clock pin drives the trunk up the middle gap. Once
 both parts stand, ``repair_clock_nets`` buffers the long nets of the trunk and
-of wide banks. Since every gate stands at the root of its own tree, the wire
+of wide banks. Since each gate stands at the root of its tree, the wire
 from the hub buffers to the gates is always on. The always-on tree carries no
 balancing delay but that of the SRAM wrappers' pin and control gates and of
 the synchronizer flops (section Balancing).
@@ -664,8 +666,8 @@ which brings its latest register to 0.1 ns below the block's latest. A gate
 whose latest register already lies between 0.04 ns below that aim and the
 block's latest gets no cell. Where the longest cell leaves a tree early, a
 second cell follows the first. Because the latest is fixed before balancing,
-a cell that overshoots is sized down again instead of being followed by every
-other tree, and the insertion delay is that of the slowest gated tree.
+a cell that overshoots is sized down again instead of being followed by all
+other trees, and the insertion delay is that of the slowest gated tree.
 
 .. list-table:: Delay cells, as the tree stage counts them at the slow corner
    :header-rows: 1
@@ -682,7 +684,7 @@ other tree, and the insertion delay is that of the slowest gated tree.
      - 0.13
 
 A delay cell's load makes it faster or slower than the table, so each pass
-measures the delay of every root cell in place and resizes the cell by the
+measures the delay of each root cell in place and resizes the cell by the
 ratio of that delay to the table's. A cell that has been resized twice stays,
 since it would swing between two sizes. The passes end when none adds or
 resizes a cell, after eight at most, and the cells are legalized and the wires
@@ -704,7 +706,7 @@ Three kinds of sink take their delay elsewhere.
   0.25 ns before the block's latest gets a delay cell at its input, the
   longest that stays within the aim of 0.1 ns below the latest. A need under
   0.08 ns gets no cell. Early registers that share their driver with later
-  ones get a buffer of their own, sized by their load, because a
+  ones get a separate buffer, sized by their load, because a
   ``sg13g2_buf_2`` in front of six registers 300 um apart broke the clock-pin
   slew in run ``route-3``. At most three passes are made.
 
@@ -750,7 +752,7 @@ Tree report
 ~~~~~~~~~~~
 
 The tree stage writes ``cts/clock_tree.rpt``: the late arrivals at the slow
-corner without and with the SRAM clock pins, the arrival at every SRAM clock
+corner without and with the SRAM clock pins, the arrival at each SRAM clock
 pin, the clock network's cells by kind (leaf, upper, root delay, leaf delay
 and always-on) with their area, and the always-on tree level by level with
 its power at the typical corner. ``CTS_STOP=tree`` ends the stage after the
@@ -835,23 +837,23 @@ commit writes the same netlists and databases byte for byte.
      - Two rounds of extraction, repair and routing of the changed nets, with antenna repair in the last
    * - Finish
      - ``finish``
-     - Final database and GDS
+     - Placement, grid and antenna checks, final database, DEF, netlist and GDS
 
 Timing closure
 ~~~~~~~~~~~~~~
 
 Every stage after synthesis times the standard cells with the flow platform's
-Liberty, which the sign-off uses. The kit's own Liberty gives each pin
+Liberty, which the sign-off uses. The kit's Liberty gives each pin
 capacitance a range of about 10% either way. On release 1.0's final database
 with the same SPEFs it read setup 0.166 ns and hold 0.015 to 0.027 ns worse
 than the sign-off (commit 1a7eebe), so that the flow repaired against a
 stricter figure than the one judged. Synthesis keeps the kit's Liberty.
 
-Repair also works to limits of its own. It keeps slew within 0.75 ns,
-because repair to the kit's 2.5 ns leaves slow edges on long nets behind the
-weakest buffers, keeps the kit's fanout limit of 8, and adds margins of 10% on
-slew and capacitance. Setup and hold are repaired at the slow and fast corners
-together.
+Repair also works to tighter limits than the kit's. It keeps slew within
+0.75 ns, because repair to the kit's 2.5 ns leaves slow edges on long nets
+behind the weakest buffers, keeps the kit's fanout limit of 8, and adds
+margins of 10% on slew and capacitance. Setup and hold are repaired at the
+slow and fast corners together.
 
 .. list-table:: Repair margins
    :header-rows: 1
@@ -895,8 +897,8 @@ rebuffering stopped on a net that the global router could not rebuild
 (RSZ-0074). The buffers that slew and capacitance repair adds are sized by
 the span of their loads, because their nets have no parasitics until they are
 routed (in run ``route-4`` a ``sg13g2_buf_1`` drove 0.34 pF after routing).
-Every net of a changed or moved cell is routed again, and with them every net
-at an SRAM or port pin, whose off-grid jogs the router cannot read back
+The nets of changed or moved cells are routed again, and with them all nets
+at SRAM and port pins, whose off-grid jogs the router cannot read back
 (DRT-1010). The constraints are read on the extracted parasitics and the
 SPEFs are read again after them. The port budgets count from the register
 nearest the mean clock arrival, which moved port slacks by up to 0.03 ns when
@@ -904,7 +906,7 @@ it was picked on estimated wires, and a load set on a net that was already
 timed is seen only once the parasitics are read again.
 
 ``make timing_table`` gives the worst and total setup and hold slack of a
-routed database in every mode and corner, in one session for each with that
+routed database in each mode and corner, in one session for each with that
 corner's libraries alone and the SPEF read before and after the constraints,
 as the sign-off times them. With ``TABLE_SIGNOFF`` naming a sign-off output
 folder of the same database, it sets each worst setup and hold beside the
@@ -924,7 +926,7 @@ release 1.0's figures for the block, from run ``route-7``. A release sign-off
 requires the figures within 2% of the record, release 1.2 aims at about 7%
 less cell area than release 1.0's 997,869 um2, and the command refuses
 ``--record`` together with ``--release``. Release 1.2's record is therefore
-written by a sign-off run of its own with ``--record`` on release 1.2's
+written by a separate sign-off run with ``--record`` on release 1.2's
 database, and committed before the clean release run (design review,
 finding 30).
 
@@ -940,14 +942,14 @@ implementation of release 1.1's function by the whole flow from the RTL,
 which holds the gate, with the same outline and pins. Its flow differs from
 release 1.0's in the shared tie cells, the chains ordered by clock gate, the
 gated trees built by the project's script, the flow platform's Liberty in
-every stage after synthesis, the margins of the repair rounds, and the signal
+all stages after synthesis, the margins of the repair rounds, and the signal
 pins taken from release 1.1's pin table. The sections above describe release
 1.2's flow.
 
 Release 1.0
 ~~~~~~~~~~~
 
-Release 1.0's flow gave every tied pin a tie of its own (8,293 ties on the
+Release 1.0's flow gave each tied pin a separate tie (8,293 ties on the
 final layout of run ``route-7``) and stitched the chains in a serpentine over
 the placed flops, so that about half of the shift paths ran from one gated
 tree into another. The flow's pin placer put the signal pins in their edge
@@ -958,8 +960,8 @@ repaired hold with a margin of 0.03 ns.
 
 Below the gates the installed tree builder (``clock_tree_synthesis``) made
 the trees, with leaf clusters of at most eight registers. The tree stage
-placed every clock gate at its unit's hub, and the builder then moved each
-gate to the root of its own tree. On the final layout of run ``route-3``, 72
+placed each clock gate at its unit's hub, and the builder then moved the
+gate to the root of its tree. On the final layout of run ``route-3``, 72
 of the 111 gates stood more than 50 um from their hub, 34 more than 200 um,
 and the farthest 652 um, so the wire from the hubs to the gates (5,979 um of
 half-perimeter) was always on. Moving the gates back to their hubs after the
@@ -982,8 +984,9 @@ wrappers' pin and control gates and 467 at early leaves (51
 included). The late arrivals at the slow corner spanned 2.136 to 2.444 ns
 (skew 0.307 ns) at the tree stage, and 1.932 to 2.406 ns (skew 0.474 ns) on
 the final layout with its SPEF. At full load the clock network took 14.36 mW
-of 31.90 mW of standard-cell power (``make power``, run ``route-7``). Release 1.1 kept this
-tree and added its five new flops at the leaves of their banks' trees.
+of 31.90 mW of standard-cell power (``make power``, run ``route-7``). Release
+1.1 kept this tree and added its five new flops at the leaves of their banks'
+trees.
 
 Release 1.1
 ~~~~~~~~~~~
