@@ -37,6 +37,7 @@ SIGNOFF_ARGS ?=
 signoff: finish
 	status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(THREADS) --out $(SIGNOFF_OUT)/full $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) timing_table TABLE_SIGNOFF=$(SIGNOFF_OUT)/full || status=1; \
 	$(MAKE) reset_mutants || status=1; \
 	$(MAKE) flood_mutants || status=1; \
 	$(MAKE) xcheck || status=1; \
