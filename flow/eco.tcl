@@ -67,6 +67,7 @@ foreach inst [$block getInsts] {
     replace_cell [get_cells [$inst getName]] $cell
   }
 }
+
 # the setup margin is the extraction's agreement with the sign-off (0.03 ns) and what the
 # reroute after repair takes back, up to 0.13 ns in route-7 and extract-1, so that 0.03 ns
 # ended at -0.064 ns. Hold keeps 0.04 ns, since repair stops short of its own margin (0.02

@@ -269,6 +269,16 @@ are estimated from the placement.
      - n/a
      - 0
      - 1,003,017
+   * - ``extract-1``
+     - 2026-12-27
+     - 69fb6fc, trials at 1a7eebe and 6e66a33
+     - ECO trials on release 1.0's routed database, sign-off timing
+     - 0.055 (trial 2)
+     - 0
+     - 0.029
+     - n/a
+     - n/a
+     - 997,737
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -299,7 +309,11 @@ signed off; the ECO reroutes at detailed level only, so it has no overflow of
 its own. ``release-1.1`` is the clean release run of release 1.1: it built
 release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
 ``flood-2``'s, and signed off both; its row gives release 1.1's figures.
-``tree-2`` records two
+``extract-1`` compares the ECO's timing with the
+sign-off's on the final databases of ``release-1.1`` and records two trials
+of the corrected ECO on release 1.0's routed database; its figures are the
+sign-off command's on the second trial's database, with ``--only
+parasitics,timing``. ``tree-2`` records two
 trials of the tree stage. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, ``layout.png`` the final database of
 ``route-7``, and ``layout-1.1.png`` that of release 1.1 (``release-1.1``). ``signoff.csv`` holds the sign-off command's main figures of
