@@ -10,6 +10,33 @@ are in the interface manual. Figures of the layout are from run ``route-7``,
 the clean build of release 1.0 at commit d5fa7c4, unless a figure names
 another run.
 
+Release 1.2
+-----------
+
+Release 1.2 is a new implementation of release 1.1's function, for less
+power and area. Nothing changes at the pins: the floorplan places every
+signal pin at its shape in release 1.1's LEF, and ``make views`` holds the
+LEF to release 1.1's outline, pin names, directions, layers, shapes and pin
+order (``make pin_check``; antenna areas may differ). Release 1.2 is not yet
+signed off; the figures below come from its first full build, run ``r12-1``,
+and the release run will replace them.
+
+What changes for the chip, from that run:
+
+- Power at full load at the typical corner is 23.42 mW of standard-cell
+  power (release 1.1: 31.97 mW), with idle at 7.2% and quarter rate at 37.2%
+  of it. The clock network takes 6.90 mW of it (14.38 mW).
+- Clock arrivals at the slow corner run from 1.975 to 2.456 ns (skew 0.481
+  ns), at the typical corner from 1.263 to 1.588 ns, and at the fast corner
+  from 0.855 to 1.101 ns. The timing models, SPEF, netlists and GDS are new
+  and replace release 1.1's as a set; a chip timed with release 1.1's
+  models must be timed again.
+- The scan chains still hold 853 and 854 flops, but in another order (each
+  clock gate's flops together), so a pattern set written for release 1.1
+  does not fit release 1.2.
+- The standard cells take 895,936 um2 (release 1.1: 1,003,017 um2) and the
+  layout 47,603 placed cells (56,133).
+
 Release 1.1
 -----------
 

@@ -299,6 +299,16 @@ are estimated from the placement.
      - n/a
      - n/a
      - 997,737
+   * - ``r12-1``
+     - 2026-12-27
+     - 7727d96, sign-off at 87e810a
+     - release 1.2's flow to GDS, resumed from synthesis and placement; ``make signoff``
+     - 0.069
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 895,936
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -329,6 +339,8 @@ signed off; the ECO reroutes at detailed level only, so it has no overflow of
 its own. ``release-1.1`` is the clean release run of release 1.1: it built
 release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
 ``flood-2``'s, and signed off both; its row gives release 1.1's figures.
+``r12-1`` is the first full build of release 1.2's flow; its figures are
+the sign-off command's, which passed every group but the record.
 ``extract-1`` compares the ECO's timing with the
 sign-off's on the final databases of ``release-1.1`` and records two trials
 of the corrected ECO on release 1.0's routed database; its figures are the
@@ -339,5 +351,6 @@ orders the scan chains by clock gate, both judged at placement against the
 flow of commit a40f8ad; their overflow comes from a global route of the
 placed database outside make. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, ``layout.png`` the final database of
-``route-7``, and ``layout-1.1.png`` that of release 1.1 (``release-1.1``). ``signoff.csv`` holds the sign-off command's main figures of
+``route-7``, ``layout-1.1.png`` that of release 1.1 (``release-1.1``), and
+``layout-r12-1.png`` that of ``r12-1``. ``signoff.csv`` holds the sign-off command's main figures of
 ``route-7``, written by its ``--record`` option.

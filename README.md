@@ -5,148 +5,124 @@ processor of a PET detector-module readout ASIC. It takes digitized
 light-sharing events of four 8x8 LYSO blocks read by 4x4 SiPM arrays, finds
 the crystal of each gamma by a maximum-likelihood search over per-crystal
 light tables, splits two-crystal events, bins depth of interaction, counts a
-32x32 Anger flood map per block, and sends one record per event to the
-coincidence packetizer. It is one flat hard macro in IHP SG13G2 at 140 MHz,
-with eight 256x64 SRAMs and about 34,000 standard cells (56,000 after
-scan, ties, buffering, the clock tree and repair).
+32x32 Anger flood map per block with an optional energy gate, and sends one
+record per event to the coincidence packetizer. It is one flat hard macro in
+IHP SG13G2 at 140 MHz, with eight 256x64 SRAMs and about 34,600 standard
+cells (47,600 after scan, ties, buffering, the clock tree and repair).
 
-![final layout of release 1.1](runs/layout-1.1.png)
+![final layout of run r12-1, release 1.2's first full build](runs/layout-r12-1.png)
 
 ## Targets and results
 
-Release 1.1 is commit 2a58098 (its run record and these documents came
-after it and change no input of a build stage). It adds the flood energy gate, bit 31 of each
-block's register 0, made as a functional ECO on release 1.0's final database
-(`eco/flood_window.patch`, `flow/flood_window.tcl`), which does not move.
-Run `release-1.1`, `make signoff THREADS=8 SIGNOFF_ARGS=--release` in a fresh
-clone at that commit with an empty build folder, not resumed, rebuilt
-release 1.0's databases byte for byte, ran the ECO on its final database
-(edit and final databases equal to those of `flood-2`, byte for byte), and
-gave SIGNOFF PASS for both configurations: `signoff/crystal_processor.toml`
-on release 1.0's layout and `signoff/crystal_processor_flood_window.toml` on
-the ECO'd layout, with its [frozen] table (ports, pins, pin order, outline
-and clock tree kept) and its goals, set from the trial `flood-1`, passing.
-Every project check passed on both layouts, and the 14 named mutants of the
-new logic are killed (`runs/release-1.1.rst`). For the chip, the ports, pins,
-outline and clock tree are those of release 1.0; the views of release 1.1 are
-written under `build/flood_window/views/` (`doc/integration.rst`). Release
-1.0 still rebuilds, byte for byte, from the same commit.
+Release 1.2 is a new implementation of release 1.1's function with release
+1.1's outline, pins, pin shapes and pin order, and with less power and area.
+The tree holds release 1.1's function in its RTL (the flood energy gate,
+bit 31 of each block's register 0), and `make signoff` builds release 1.2.
+Its first full build, run `r12-1` (flow at commit 7727d96, sign-off and
+project checks at 87e810a, resumed from the synthesis and placement, not
+clean), met all three targets of release 1.2 and passed every group of the
+sign-off command but `record`, which still held release 1.0's figures, and
+every project check (`runs/r12-1.rst`). The record is renewed from that
+database by a sign-off run of its own with `--record`. Release 1.2 is not
+signed off: the clean release run, `make signoff SIGNOFF_ARGS=--release` in
+a fresh clone with an empty build folder, has not been run.
 
-Release 1.0.1 is commit 87db7a9 (run `route-9`). It keeps release 1.0's
-layout and changes what is handed over with it and the bench: the timing
-models come as a pair for each corner and for modes func and shift, a late
-model with the latest clock to output, for the chip's setup analysis, and an
-early one with the earliest, for its hold analysis (`runs/views-1.rst`); the
-bench has a new run, `ready_reset`, which the input stage's control-gate
-enable fails without `!port_rst_n` or without both reset terms (`make
-reset_mutants`).
+Release 1.1 is commit 2a58098, run `release-1.1`: the flood energy gate made
+as a functional ECO on release 1.0's final database, signed off with
+SIGNOFF PASS for both layouts and every project check. Release 1.0.1 is
+commit 87db7a9 (run `route-9`), release 1.0's layout with paired early and
+late timing models. Release 1.0 is the layout of commit d5fa7c4 (run
+`route-7`). Both releases are rebuilt from their commit by `make
+release_rebuild` (below). Since commit 53cb778 the flow repeats: the same
+commit writes the same netlists and databases, byte for byte, from synthesis
+to the final layout at a fixed thread count.
 
-Release 1.0 is the layout of commit d5fa7c4 (run `route-7`, built again byte
-for byte by `route-8`, `route-9` and `release-1.1`). The RTL was frozen at
-commit c448a72 (outline 1782.72 x 1485.54 um, 2,648,302 um2); the control
-flops of every unit moved behind clock gates at 386c326, for the idle power.
-Since commit 53cb778 the flow repeats: the same commit writes the same
-netlists and databases, byte for byte, from synthesis to the final layout.
+The table gives release 1.2's figures from run `r12-1` beside release 1.1's
+from run `release-1.1`.
 
-The table gives release 1.1's figures from run `release-1.1`, with release
-1.0's from the same run beside them (equal to `route-7`'s).
-
-| Target | Limit | Release 1.1 | Release 1.0 | Source |
+| Target | Limit | Release 1.2 (`r12-1`) | Release 1.1 | Source |
 |---|---|---|---|---|
-| Core clock, slow corner | 7.14 ns | worst setup +0.196 ns (func, slow); met in both modes at every corner | +0.149 ns | sign-off |
-| Hold, every corner and mode | 0 | worst +0.042 ns (func, fast) | +0.024 ns (func, fast) | sign-off |
+| Standard-cell power at full load, typical corner | at most 29.0 mW (release 1.2) | 23.42 mW | 31.97 mW | `make power`, final netlist and SPEF |
+| Clock network at full load (always-on, gates, gated buffers) | at most 11.5 mW (release 1.2) | 6.90 mW (1.40, 0.34, 5.16) | 14.38 mW (1.27, 0.36, 12.76) | as above |
+| Standard-cell area | at most 930,000 um2 (release 1.2) | 895,936 um2 | 1,003,017 um2 | sign-off `cell_area_um2` |
+| Core clock, slow corner | 7.14 ns | worst setup +0.069 ns (func, slow); met in both modes at every corner | +0.196 ns | sign-off |
+| Hold, every corner and mode | 0 | worst +0.044 ns (func, fast) | +0.042 ns (func, fast) | sign-off |
+| Flow against sign-off, worst setup and hold | within 0.03 ns | within 0.0005 ns at every corner in both modes | setup 0.205 ns, hold up to 0.046 ns worse in the flow | `make timing_table` |
 | Sustained single-crystal events | at most 32 cycles each | 32 | 32 | bench `workload` |
 | Sustained two-crystal events | at most 64 cycles each | 64 | 64 | bench `double` |
 | Latency, single-crystal event | at most 48 cycles | 47 | 47 | bench `latency` |
 | Latency, two-crystal event | at most 81 cycles | 79 | 79 | bench `latency` |
 | Coverage of lines and branches | at least 90% | 100%, 99.0% | 100%, 99.0% | sign-off |
-| Mutants caught | 85% overall, 70% in control | 100%, 95%; 14 of 14 named mutants of the new logic (`make flood_mutants`) | 100%, 95% | sign-off |
+| Mutants caught | 85% overall, 70% in control | 100%, 95%; 14 of 14 named mutants of the flood energy gate (`make flood_mutants`) | the same | sign-off |
 | Flops behind clock gates | at least 90% (at most 2% free) | 99.96% (three synchronizer flops free) | 99.96% | `make gating` on the final netlist |
-| Idle power over full load | at most 15% | 4.8% (1.55 of 31.97 mW) | 4.8% (1.54 of 31.90 mW) | `make power`, final netlist and SPEF |
-| Quarter-rate power over full load | at most 40% | 33.8% (10.80 of 31.97 mW) | 33.7% (10.77 of 31.90 mW) | as above |
-| Clock insertion delay, slow corner | at most 2.7 ns | 2.413 ns | 2.406 ns | `make clock_check` |
-| Clock skew, slow corner | at most 0.6 ns | 0.463 ns (sign-off: 0.440 ns) | 0.474 ns (sign-off: 0.450 ns) | as above |
-| Clock-pin slew, typical corner | at most 150 ps | 69.4 ps (sign-off); 101.4 ps the largest at any clock pin (`make clock_check`) | 68.1 ps; 101.5 ps | sign-off, `make clock_check` |
-| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 853 to 854 flops against the ECO's chain report, clean, tables unchanged | 852 to 853 flops | `make scan_shift` on the final netlist |
-| Starting utilization at the outline | 53% | 53.0% (release 1.0's netlist) | 53.0% | frozen netlist |
-| Utilization after routing | at most 70% | 67.81% | 67.61% | `make layout_check` |
-| Width to height | 1.2:1 | 1.2000 (outline kept) | 1.2000 | frozen outline |
-| Global route overflow | none | 0 (the ECO reroutes at detailed level only) | 0 | `route-7` |
+| Idle power over full load | at most 15% | 7.2% (1.68 of 23.42 mW) | 4.8% (1.55 of 31.97 mW) | `make power` |
+| Quarter-rate power over full load | at most 40% | 37.2% (8.70 of 23.42 mW) | 33.8% (10.80 of 31.97 mW) | as above |
+| Clock insertion delay, every corner | at most 2.7 ns | 2.456 ns (slow) | 2.413 ns | `make clock_check` |
+| Clock skew, every corner | at most 0.6 ns | 0.481 ns slow, 0.325 typical, 0.246 fast (sign-off: 0.459 ns) | 0.463 ns slow (sign-off: 0.440 ns) | as above |
+| Clock-pin slew, typical corner | at most 150 ps | 58.9 ps (sign-off); 92.3 ps the largest at any clock pin | 69.4 ps; 101.4 ps | sign-off, `make clock_check` |
+| Scan shift, eight chains balanced within one flop | shift and SRAMs untouched | 853 to 854 flops, clean, tables unchanged; 102 of 6,817 shift paths between clock gates | 853 to 854 flops | `make scan_shift` on the final netlist |
+| Utilization after routing | at most 70% | 63.66% | 67.81% | `make layout_check` |
+| Outline, pins, pin shapes and pin order | as release 1.1 | equal | | `make pin_check` in `make views` |
+| Global route overflow | none | 0 | 0 | flow |
 | Static IR drop per rail | at most 3% | 0.038% | 0.038% | sign-off |
-| DRC, router violations, LVS | clean | 0 DRC markers (the release run leaves out the kit's extra rules and density), 0, LVS 10 of 10 | the same | sign-off |
-| Antennas | clean | clean (23 diodes added in the ECO's second round) | clean (51 in the last ECO round) | sign-off |
-| Slew, capacitance, fanout, port buffers | within limits | met; largest SRAM output load 24.6 fF of 64 | met; 24.4 fF | sign-off |
+| DRC, router violations, LVS | clean | 0 DRC markers (the kit's extra rules and density left out), 0, LVS 10 of 10 | the same | sign-off |
+| Antennas | clean | clean | clean | sign-off |
+| Slew, capacitance, fanout, port buffers | within limits | met | met | sign-off |
 | TopMetal2 | none | none | none | `make layout_check` |
-| Ports, pins, pin order, outline, clock tree | as release 1.0 | 0 changes (five new flops excepted on the tree) | | sign-off `frozen` |
-| Cells added, removed, resized, moved; nets rerouted | at most 360, 40, 170, 500; 3,400 | 288, 28, 130, 376; 2,567 | | sign-off `goals` |
 
 ## Status
 
 Closed: the specification, interface manual and review tables; the reference
-model with its unit tests; the RTL with its control gates; the self-checking
-bench, whose runs pass with coverage (in CI) and mutants, and whose full-load
-and quarter-rate windows carry the same event mix, the quarter run at a
-quarter of the full-load event rate; constraints by mode; the flow from RTL to
-GDS with scan, a clock tree with one hub per unit and its balancing delay
-below the gates (above the SRAM wrappers' request gates), read registers at
-their SRAM pins, repair at global route, routing, fill and two ECO rounds with
-antenna repair, run by `make signoff`, which repeats from synthesis on; one
-clean `make signoff` that gave SIGNOFF PASS and passed every project check
-(`route-7`; `route-6` at 29fbba0 also gave SIGNOFF PASS, with the power
-script failing on an antenna diode on a clock net until 55442b8); the
-project's checks of power, insertion delay and skew, gated flops, four-state
-reset, scan shift, utilization and TopMetal2; the hand-off views (GDS, LEF
-with antenna areas, netlists with and without supply pins, SPEF at the slow,
-typical and fast corners, a late and an early Liberty model for each corner
-in modes func and shift, SDC for both modes), each checked by `make views`,
-which passed on the final database of release 1.0 (`views-1`, `route-9`); the
-bench run `ready_reset`, and `make reset_mutants`, in which the bench kills
-the input stage's control-gate enable without `!port_rst_n` and without both
-reset terms, and a Yosys proof shows the copy without `!core_rst_n` alone
-equivalent to the RTL (the reset synchronizer holds `port_rst_n` low whenever
-`core_rst_n` is low, and in scan test both follow `rst_n`), so that no test
-can catch that copy. Release 1.1: the flood window bit as a patch to a copy
-of the design (RTL, model, unit tests, bench and cases), its bench runs and
-14 named mutants of the new logic, all killed; the ECO on release 1.0's final
-database, which repeats byte for byte from a clean build; the sign-off of
-the ECO'd layout with its [frozen] table and goals; the project's checks of
-the ECO'd layout and its views; one clean `make signoff` at the release
-commit that gave SIGNOFF PASS for both layouts and passed every project
-check on both (`release-1.1`). The pending list is empty.
+model with its unit tests; the RTL with its control gates and the flood
+energy gate; the self-checking bench, whose runs pass with coverage (in CI)
+and mutants, with 14 named mutants of the flood energy gate, all killed (in
+CI); constraints by mode; the flow from RTL to GDS with scan chains ordered
+by clock gate, shared ties, release 1.1's pins placed from its pin table,
+gated trees built by the project's script with one balancing delay at each
+root, repair at global route and two ECO rounds whose timing equals the
+sign-off's; the project's checks of power, insertion delay and skew, gated
+flops, four-state reset, scan shift, utilization, TopMetal2, the flow's
+timing against the sign-off's, and the pins against release 1.1's; the
+hand-off views, each checked by `make views`; `make reset_mutants`; release
+1.1, signed off at commit 2a58098 (`release-1.1`); release 1.2's first full
+build `r12-1`, in which every sign-off group but the record and every project
+check passed and the three targets were met. The pending list is empty.
 
 Open:
 
-- The sign-off's equivalence of RTL and synthesis (`rtl`) rests 561 of
-  22,290 compare points of release 1.0 and 552 of 22,305 of release 1.1, the
-  Anger unit's divider remainders among them, on 20,000 random cycles, not
-  on a proof (`release-1.1`); both of its equivalence checks compare with
+- Release 1.2 is not signed off. The sign-off record (`runs/signoff.csv`)
+  is renewed from `r12-1`'s database; the clean release run at the release
+  commit has not been run.
+- The sign-off's equivalence of RTL and synthesis (`rtl`) rests 558 of
+  22,305 compare points, the Anger unit's divider remainders among them, on
+  20,000 random cycles, not on a proof (`r12-1`); it compares with
   `scan_en` and `test_mode` at 0.
-- The ECO's goals bound the counts of changed cells and rerouted nets, not
-  which nets; the reroute at SRAM and port pins moves release 1.0's tightest
-  paths, which the repair rounds mend again.
-- The new logic's high-fanout window select starts unbuffered from the
-  synthesis and is buffered by the repair rounds; nothing checks the new
-  cells' places against their fan-in beyond the sign-off's timing.
-- The tree builder moves each clock gate to the root of its own tree, so the
-  gates do not stay at their hubs; moving them back raised the insertion delay
-  over its limit (`runs/tree-2.rst`), and no check bounds where they stand.
-- The ECO's own extraction reads setup about 0.17 ns worse and hold about
-  0.015 ns worse than the sign-off's (`route-6`, `route-7`), so the ECO
-  repairs against a stricter figure than the one judged.
-- The control gate of each SRAM wrapper forms its enable with one OR level
+- Each gate's registers are not placed together: the large banks span 1,000
+  to 1,600 um, so the tree stage's skew (0.355 ns) is just over its aim of
+  0.35 ns and routing widened it to 0.481 ns at the slow corner (`r12-1`).
+- 41 delay cells balance the SRAM wrappers' pin and control gates at their
+  clock inputs on the always-on tree (21 in release 1.1), so the always-on
+  tree takes 1.40 mW. The control gate forms its enable with one OR level
   more than the pin gate fed by the same request; the design review proposes
   an RTL change, which is not made.
+- Tie nets: legalization leaves some tied pins up to about 52 um from their
+  tie, beyond the 35 um rule of the sharing step, and most tie nets use
+  Metal3 (`place-6`).
+- Setup at the slow corner is +0.069 ns, with the repair rounds working to
+  the sign-off's own figure and a setup margin of 0.16 ns.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
   No reset of at least the specified three edges can tell it apart.
 - The sign-off's DRC ran without the kit's density rules, which the command
-  leaves out of a plain block by default, and no metal fill is drawn.
+  leaves out of a plain block by default, and no metal fill is drawn. The
+  SRAMs are black boxes in LVS and DRC.
 - The early timing models' clock-to-output tables are the late ones moved by
-  one lead for each bit and edge, so they keep the slope over the load of the
-  latest path; the view check compares the models at the constraints' port
-  loads (10 and 20 fF) alone.
+  one lead for each bit and edge; the view check compares the models at the
+  constraints' port loads (10 and 20 fF) alone.
 - The input stage draws 0.73 mW in the quarter-rate run, against 0.08 mW at
   full load, because the testbench drives random data on `in_data` between
-  events.
+  events; operand isolation at the port would save nothing at full load and
+  is not made.
+- `make release_rebuild` has not been run to its end from this checkout.
 
 ## Using the repository
 
@@ -188,9 +164,10 @@ release is judged by `make signoff SIGNOFF_ARGS=--release`, which also
 requires the main figures within 2% of that file; the command refuses
 `--record` and `--release` together.
 
-`make signoff` (285 minutes at eight threads in `release-1.1`: release
-1.0's layout 134, the flood window ECO 75, the sign-off command on both
-layouts and the project's checks 76) needs nothing but a clean checkout: the stages
+`make signoff` (about 100 minutes for the layout and 65 for the sign-off
+command and the project's checks at eight threads in `r12-1`, resumed from
+its synthesis and with other runs beside it; 285 minutes in `release-1.1`,
+which built release 1.0's layout and the ECO) needs nothing but a clean checkout: the stages
 rerun when the content of their inputs changes, and since commit 53cb778
 synthesis renumbers its generated names in a fixed order, so that the same
 commit gives the same layout (`runs/repeat-1.rst`, `runs/route-8.rst`).
