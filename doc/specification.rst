@@ -408,7 +408,10 @@ shorter pair until none is left. The sequence is cut into eight chains whose
 lengths differ by one flop at most. A shift path passes from one gated tree
 to another only where a cluster ends.
 
-.. release 1.2 figure: shift paths between clock gates and scan wire on the final layout
+Run ``r12-1`` stitched its global placement the same way, with 102 of 6,817
+shift paths between gates and 242,774 um of scan wire from pin to pin. It did
+not measure either figure on the final layout, where ``make scan_shift``
+shifted the eight chains of 853 and 854 flops without a wrong bit.
 
 In run ``place-6`` (commit 2e9922e) the 6,825 scan flops formed 103 clusters
 and eight chains of 853 and 854 flops. Of the 6,817 shift paths, 102 crossed
@@ -457,7 +460,11 @@ Metal1 and Metal2 at global route (950 of 1,163 in run ``place-5``), because
 the pins of a tie span two or more flop widths along the rows and the router
 keeps most of Metal1 for pin access.
 
-.. release 1.2 figure: tie cells and their area on the final layout (make cell_growth)
+In run ``r12-1`` global placement shared the 8,298 pins among 1,157 ties.
+After the read registers were moved, 5 pins joined ties with room and 13 new
+ties were added, for 1,170 ties of at most eight pins each, the farthest pin
+35.0 um from its tie (``ties.rpt``). The run did not count the ties or their
+area on the final layout, because ``make cell_growth`` did not run in it.
 
 Run ``place-6`` shared the 8,298 pins among 1,177 ties, within the 1,040 to
 1,200 that the design review expects (finding 32). Run ``place-5``, before the
@@ -569,7 +576,8 @@ and SRAM clock pins, because the chip balances the digitizer and packetizer
 trees to that figure. On the placement's wire estimates the tree stage aims at
 2.5 ns or less and a skew of 0.35 ns or less, since routing and repair moved
 release 1.0's arrivals by up to 0.12 ns and widened its skew from 0.307 to
-0.474 ns (run ``route-7``).
+0.474 ns (run ``route-7``). In run ``r12-1`` they widened it from 0.355 to
+0.481 ns.
 
 The tree has two parts, both built by the project's script in the tree
 stage. The always-on tree carries the clock from the pin to the 111 clock
@@ -618,7 +626,54 @@ from the hub buffers to the gates is always on. The always-on tree carries no
 balancing delay but that of the SRAM wrappers' pin and control gates and of
 the synchronizer flops (section Balancing).
 
-.. release 1.2 figure: always-on tree by level (buffers, loads, wire) from the tree stage's clock_tree.rpt
+.. list-table:: Always-on tree of run ``r12-1`` (tree stage, ``clock_tree.rpt``)
+   :header-rows: 1
+
+   * - Level
+     - Cells
+     - Ends on
+     - Wire (um)
+   * - 0, at the clock pin
+     - 1 ``sg13g2_buf_16``
+     -
+     - 28
+   * - 1, trunk
+     - 1 ``sg13g2_buf_16``
+     -
+     - 754
+   * - 2, branches
+     - 4 ``sg13g2_buf_16``
+     -
+     - 1,449
+   * - 3, hubs
+     - 24 (11 ``sg13g2_buf_16``, 5 ``sg13g2_buf_8``, 8 ``sg13g2_buf_4``)
+     -
+     - 4,117
+   * - 4
+     - 17 (9 ``sg13g2_dlygate4sd3_1``, 8 ``sg13g2_dlygate4sd2_1``)
+     - 95 clock gates
+     - 7,291
+   * - 5
+     - 16 (12 ``sg13g2_buf_2``, 3 ``sg13g2_dlygate4sd1_1``, 1 ``sg13g2_dlygate4sd2_1``)
+     - 1 clock gate
+     - 145
+   * - 6
+     - 9 (8 ``sg13g2_buf_2``, 1 ``sg13g2_dlygate4sd1_1``)
+     - 7 clock gates
+     - 138
+   * - 7
+     - 3 ``sg13g2_buf_2``
+     - 6 clock gates
+     - 85
+   * - 8
+     -
+     - 2 clock gates and the 3 synchronizer flops
+     - 42
+
+The report gives for each level its cells, the half-perimeter wire of the
+nets that they drive and the gates and flops where the level ends. The 30
+buffers of levels 0 to 3 are followed by 45 delay cells (``sg13g2_buf_2``
+counting as one), 75 always-on cells in all.
 
 .. list-table:: Always-on tree of release 1.0 (tree stage of run ``route-7``)
    :header-rows: 1
@@ -647,7 +702,11 @@ the synchronizer flops (section Balancing).
 
 The wire is the half-perimeter of the nets that each level drives.
 
-.. release 1.2 figure: always-on cells and gate clock pins, power at the typical corner and share of full load
+In run ``r12-1`` the tree stage estimated the 75 always-on cells at
+1.284 mW at the typical corner. On the final layout ``make power`` gave them
+1.399 mW and the 111 clock gates 0.342 mW at full load. At idle the standard
+cells took 1.679 mW, of which 1.637 mW in the clock network and 0.237 mW in
+the gates, which is 7.2% of the full load of 23.421 mW.
 
 In release 1.0 the 30 buffers and 25 delay cells that switch in every cycle
 took an estimated 1.17 mW at the typical corner at the tree stage, and the 111
@@ -743,7 +802,18 @@ section Timing closure. The flow times mode ``implementation``, which is
 ``func`` with ``scan_en`` left free, so that the shift paths are repaired in
 the same passes.
 
-.. release 1.2 figure: hold buffers on the final layout (make cell_growth), worst hold at the SRAM pins before repair at both corners
+Run ``r12-1`` did not measure the worst hold at the SRAM pins before repair
+at either corner, because the clock check script did not run with
+``CLOCK_CHECKS`` in it. Its tree stage found 1,337 endpoints below the hold
+margin at the two corners together, the worst at ``flood_ram1.memory/A_BM[33]``
+(-0.758 ns as the repair reads it), and inserted 2,395 hold buffers. Global
+routing inserted 37 more and the first repair round 7, and the second found
+none to repair. The hold buffers left on the final layout were not counted,
+since ``make cell_growth`` did not run. At sign-off the worst hold was
++0.044 ns at the fast corner in mode ``func``, at an SRAM input
+(``flood_ram2.pin_address[0]_reg`` to ``flood_ram2.memory/A_ADDR[0]``). The
+SRAM clock pins arrived at 2.135 to 2.212 ns at the tree stage, against a
+register mean of 2.315 ns and a latest of 2.470 ns (slow corner).
 
 In release 1.0, hold repair left 2,746 hold buffers (44,841 um2) on the final
 layout (run ``route-7``).
@@ -758,7 +828,62 @@ and always-on) with their area, and the always-on tree level by level with
 its power at the typical corner. ``CTS_STOP=tree`` ends the stage after the
 tree and its reports, before repair, for trials.
 
-.. release 1.2 figure: tree stage of the first full run (insertion, skew, cells by kind, clock power at full load, worst setup and enable after repair)
+.. list-table:: Tree stage of run ``r12-1`` (slow corner, estimated wires)
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Insertion delay (ns)
+     - 2.115 to 2.470, mean 2.315
+   * - Skew (ns)
+     - 0.355, the same with the SRAM clock pins
+   * - Buffers below the gates
+     - 1,238 leaf (23,132 um2) and 239 upper (9,502 um2)
+   * - Delay cells
+     - 148 at the roots (2,043 um2), 284 at early leaves (2,776 um2) and 41
+       at the clock inputs of the SRAM wrappers' pin and control gates
+   * - Always-on cells
+     - 75 (1,550 um2)
+   * - Worst setup after the stage's repair (ns)
+     - -0.028, the only failing endpoint (``table_ram0.pin_gate``, an enable)
+   * - Worst setup other than an enable (ns)
+     - +0.101 (``likelihood_engine.partial[13]_reg``)
+   * - Worst hold after the stage's repair (ns)
+     - +0.042
+
+The run met the insertion aim and missed the skew aim by 5 ps, and its latest
+register lies below ``likelihood_engine.current_gate``. Before the stage's
+repair the worst setup was -1.006 ns at the enable of ``table_ram0.pin_gate``.
+The run did not measure the clock power at the tree stage. On the final
+layout ``make power`` gave the clock network 6.900 mW at full load, of which
+5.160 mW in the gated buffers, against 10.033 mW in the 6,828 register clock
+pins. ``make clock_check`` read the final layout with its SPEF as follows.
+
+.. list-table:: Clock tree on the final layout of run ``r12-1`` (``make clock_check``, 6,836 sinks with the eight SRAMs)
+   :header-rows: 1
+
+   * - Corner
+     - Insertion delay (ns)
+     - Skew (ns)
+     - Worst clock slew (ps)
+   * - Slow
+     - 1.975 to 2.456
+     - 0.481
+     - 155.4
+   * - Typical
+     - 1.263 to 1.588
+     - 0.325
+     - 92.3
+   * - Fast
+     - 0.855 to 1.101
+     - 0.246
+     - 57.6
+
+Routing and repair widened the skew at the slow corner from 0.355 ns at the
+tree stage to 0.481 ns, within the limit of 0.6 ns (release 1.0 went from
+0.307 to 0.474 ns). Modes ``func`` and ``shift`` read the same. The
+sign-off's clock group passed, with a clock slew of 58.9 ps at the typical
+corner.
 
 .. list-table:: Tree stage on a placement of the present RTL, trial of commit 37d066e (slow corner, estimated wires)
    :header-rows: 1
@@ -789,12 +914,12 @@ tree and its reports, before repair, for trials.
      - -0.019
      - -0.152 (``table_ram2.pin_gate``)
 
-The clock power is that of ``make power``, with bench activity, on the
-tree-stage netlist with an estimated SPEF. The gated trees miss the insertion
-aim by 7 ps, and their latest register lies below
+In the trial the clock power is that of ``make power``, with bench activity,
+on the tree-stage netlist with an estimated SPEF. The gated trees missed the
+insertion aim by 7 ps, and their latest register lay below
 ``input_stage.packet_gate``, which balancing cannot make earlier. The SRAM
-wrappers' pin and control gates take 41 always-on delay cells at their clock
-inputs, against 21 in release 1.0, and their worst enable after repair is
+wrappers' pin and control gates took 41 always-on delay cells at their clock
+inputs, against 21 in release 1.0, and their worst enable after repair was
 0.13 ns worse than with the tree builder.
 
 Implementation flow
@@ -912,9 +1037,59 @@ as the sign-off times them. With ``TABLE_SIGNOFF`` naming a sign-off output
 folder of the same database, it sets each worst setup and hold beside the
 sign-off's figure and fails when the two differ by more than 0.03 ns, when a
 figure or row is missing, when a line cannot be read, or when the sign-off
-read another database. ``make signoff`` does not run it.
+read another database. ``make signoff`` runs it on the final database
+against the sign-off's output folder, after the sign-off command.
 
-.. release 1.2 figure: make timing_table against the sign-off on release 1.2's final database
+.. list-table:: ``make timing_table`` against the sign-off on the final database of run ``r12-1`` (worst slack, ns)
+   :header-rows: 1
+
+   * - Mode
+     - Corner
+     - Setup, flow
+     - Setup, sign-off
+     - Hold, flow
+     - Hold, sign-off
+   * - ``func``
+     - slow
+     - 0.069
+     - 0.069
+     - 0.186
+     - 0.186
+   * - ``func``
+     - typical
+     - 1.153
+     - 1.153
+     - 0.095
+     - 0.095
+   * - ``func``
+     - fast
+     - 1.461
+     - 1.461
+     - 0.044
+     - 0.044
+   * - ``shift``
+     - slow
+     - 17.572
+     - 17.572
+     - 0.245
+     - 0.245
+   * - ``shift``
+     - typical
+     - 20.052
+     - 20.052
+     - 0.137
+     - 0.137
+   * - ``shift``
+     - fast
+     - 21.452
+     - 21.452
+     - 0.068
+     - 0.068
+
+Every difference printed as 0.000 ns, so the check passed. The last repair
+round read setup +0.069 ns and hold +0.044 ns, the same as the sign-off. The
+worst setup of the block is the read from ``table_ram0.read_data[17]_reg``
+into ``likelihood_engine.partial[30]_reg`` at the slow corner.
 
 On release 1.0's and release 1.1's final databases the flow agreed with their
 sign-off within 0.0005 ns at every corner in both modes (commit 69fb6fc). With
@@ -928,7 +1103,28 @@ less cell area than release 1.0's 997,869 um2, and the command refuses
 ``--record`` together with ``--release``. Release 1.2's record is therefore
 written by a separate sign-off run with ``--record`` on release 1.2's
 database, and committed before the clean release run (design review,
-finding 30).
+finding 30). In run ``r12-1`` the sign-off's ``record`` group failed on
+these two figures, and every other group passed or did not apply.
+
+.. list-table:: Figures of run ``r12-1`` outside the record of release 1.0
+   :header-rows: 1
+
+   * - Figure
+     - Run ``r12-1``
+     - Record
+     - Allowed difference
+   * - Cell area (um2)
+     - 895,940
+     - 997,870
+     - 20,000
+   * - Power at full load (mW)
+     - 19.551
+     - 23.563
+     - 0.471
+
+The cell area is about 10% below release 1.0's. The remaining figures of the
+record were within their limits, among them a setup slack of 0.069 ns against
+0.149 ns recorded and a hold slack of 0.044 ns against 0.024 ns.
 
 Release history
 ---------------
