@@ -382,9 +382,10 @@ the same outline and pins and with less power and area, was reviewed in the
 same way, on the block as built at release 1.1. The review found the area and
 power targets within reach, and tie sharing sound within the fanout limit. The
 review of the release 1.2 plan numbers its findings 17 to 22; here they follow
-the rows above as 27 to 32. No final layout of release 1.2 has been built, so
-on release 1.2 the checks named below have run at placement or at the tree
-stage at most.
+the rows above as 27 to 32. Run ``r12-1`` is the first full build of release
+1.2. Its ``make signoff`` passed every group of the sign-off but ``record``
+and every project check that it reached. A row is covered by ``r12-1`` only
+where its check ran in that run and passed.
 
 .. list-table::
    :header-rows: 1
@@ -408,14 +409,16 @@ stage at most.
        and never later, and hold repair puts delay cells at the SRAM inputs
        for the rest.
      - The tree stage's report of the arrivals with the SRAM clock pins
-       (skew 0.339 ns with them and 0.337 ns without in the trial of commit
-       37d066e), the hold at each SRAM input before repair at both corners
-       from the clock check script with ``CLOCK_CHECKS``, and
-       ``make clock_check`` on the final layout, which counts the SRAM clock
-       pins among the sinks at all corners. The last two have not run on
-       release 1.2.
-
-       .. release 1.2 run
+       (skew 0.355 ns with and without them in run ``r12-1``, 0.339 and
+       0.337 ns in the trial of commit 37d066e), the hold at each SRAM input
+       before repair at both corners from the clock check script with
+       ``CLOCK_CHECKS``, and ``make clock_check`` on the final layout, which
+       counts the SRAM clock pins among the sinks at all corners.
+       ``make clock_check`` passed in ``r12-1`` with 6,836 sinks, the eight
+       SRAMs among them, and a skew of 0.481 ns at the slow corner. The
+       hold before repair at the SRAM inputs did not run in ``r12-1``, so the
+       row is covered only in part. After repair the sign-off's worst hold was
+       +0.044 ns, at an SRAM input at the fast corner.
    * - 28
      - Tree-stage aim of 2.55 ns and 0.5 ns of skew. Release 1.0's tree
        reached 2.444 ns and 0.307 ns at the tree stage, and routing and
@@ -431,13 +434,16 @@ stage at most.
        A leaf whose registers are all more than 0.25 ns ahead of the latest
        gets a delay at its input, so a bank along an SRAM strip keeps its
        near leaves late enough.
-     - The tree stage's clock report (trial of commit 37d066e on a placement
-       of the present RTL: 2.170 to 2.507 ns, skew 0.337 ns, 7 ps over the
-       insertion aim), ``make clock_check`` on the final layout at every
-       corner, and the setup of ``likelihood_engine.partial`` at the slow
-       corner in the sign-off. The last two have not run on release 1.2.
-
-       .. release 1.2 run
+     - The tree stage's clock report, ``make clock_check`` on the final
+       layout at every corner, and the setup of ``likelihood_engine.partial``
+       at the slow corner in the sign-off. In run ``r12-1`` the tree stage
+       reached 2.115 to 2.470 ns with a skew of 0.355 ns, 5 ps over the skew
+       aim (trial of commit 37d066e: 2.170 to 2.507 ns, skew 0.337 ns, 7 ps
+       over the insertion aim). ``make clock_check`` passed at 2.456 ns and
+       0.481 ns at the slow corner, 0.126 ns wider than at the tree stage.
+       The sign-off passed with the block's worst setup, +0.069 ns, on a path
+       from ``table_ram0.read_data[17]_reg`` into
+       ``likelihood_engine.partial[30]_reg``.
    * - 29
      - The 21 delay cells at the clock inputs of the SRAM wrappers' pin and
        control gates counted as gated, to move below the gates. A gate
@@ -454,10 +460,13 @@ stage at most.
        these gates took 41 delay cells at their clock inputs, against 21 in
        ``route-7``, and the worst enable after the stage's repair was
        -0.152 ns (``table_ram2.pin_gate``), against -0.019 ns with release
-       1.1's flow on the same placement. The sign-off has not run on release
-       1.2.
-
-       .. release 1.2 run
+       1.1's flow on the same placement. In run ``r12-1`` the clock check
+       script did not run with ``CLOCK_CHECKS``. The tree stage's own report
+       gave -1.006 ns before and -0.028 ns after its repair, both at the
+       enable of ``table_ram0.pin_gate``. The sign-off passed with no setup
+       below +0.069 ns in mode ``func`` or +17.572 ns in mode ``shift`` at the
+       slow corner, so the row is covered at sign-off and not at the tree
+       stage.
    * - 30
      - The record renewed by the release run. ``--release`` holds the main
        figures within 2% of the record, release 1.2's area target of
@@ -467,9 +476,11 @@ stage at most.
      - The record is renewed by a separate sign-off run with ``--record``
        on release 1.2's database, and committed before the clean release
        run.
-     - The release run's ``record`` group, not yet run.
-
-       .. release 1.2 run
+     - The release run's ``record`` group. In run ``r12-1``, which was not a
+       release run, the group failed as the case expects, on the cell area
+       (895,940 um2 against 997,870 um2 recorded) and the power (19.551 mW
+       against 23.563 mW). The record has not been renewed, so the row is
+       not covered.
    * - 31
      - Hold margins cut to the measured difference between the flow's
        extraction and the sign-off's (0.015 ns). Repair stops short of its
@@ -484,10 +495,10 @@ stage at most.
      - ``make timing_table`` with ``TABLE_SIGNOFF`` on the final database,
        against the sign-off's hold at every corner in both modes, which fails
        on a difference over 0.03 ns. On release 1.0's and 1.1's final
-       databases it agreed within 0.0005 ns (commit 69fb6fc). It is not part
-       of ``make signoff`` and has not run on release 1.2.
-
-       .. release 1.2 run
+       databases it agreed within 0.0005 ns (commit 69fb6fc).
+       ``make signoff`` runs it, and in run ``r12-1`` it passed with every
+       difference printed as 0.000 ns. The worst hold there was +0.044 ns, at
+       the fast corner in mode ``func``.
    * - 32
      - About 1,000 ties, fewer than the 1,038 that 8,298 pins need at eight
        each. A tie also cannot serve pins in two exclusive flood regions.
@@ -496,8 +507,10 @@ stage at most.
        region within 35 um, checked by the flow after each sharing step.
      - The flow's tie check, seen to stop on three broken copies in run
        ``place-5``, and the tie count at placement: 1,163 ties in
-       ``place-5`` and 1,177 in ``place-6``. The sign-off's fanout check and
-       the tie count of ``make cell_growth`` on the final layout have not run
-       on release 1.2.
-
-       .. release 1.2 run
+       ``place-5`` and 1,177 in ``place-6``, and the sign-off's fanout check
+       and the tie count of ``make cell_growth`` on the final layout. In run
+       ``r12-1`` the tie check passed at both sharing steps, with 1,157 and
+       then 1,170 ties. The sign-off's fanout check passed, but its worst
+       fanout was 4 (``fanout37278/X``) while the ties drive up to eight
+       pins, so it does not see the tie nets. ``make cell_growth`` did not
+       run, so the row is covered at placement only.
