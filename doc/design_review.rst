@@ -511,6 +511,6 @@ where its check ran in that run and passed.
        and the tie count of ``make cell_growth`` on the final layout. In run
        ``r12-1`` the tie check passed at both sharing steps, with 1,157 and
        then 1,170 ties. The sign-off's fanout check passed, but its worst
-       fanout was 4 (``fanout37278/X``) while the ties drive up to eight
-       pins, so it does not see the tie nets. ``make cell_growth`` did not
+       fanout was 4 (``fanout37278/X``) while ties of the final netlist drive
+       eight pins (``net1207``, for one), so it does not see the tie nets. ``make cell_growth`` did not
        run, so the row is covered at placement only.

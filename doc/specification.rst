@@ -672,8 +672,8 @@ the synchronizer flops (section Balancing).
 
 The report gives for each level its cells, the half-perimeter wire of the
 nets that they drive and the gates and flops where the level ends. The 30
-buffers of levels 0 to 3 are followed by 45 delay cells (``sg13g2_buf_2``
-counting as one), 75 always-on cells in all.
+buffers of levels 0 to 3 are followed by 45 delay cells, the
+``sg13g2_buf_2`` used as delays among them, for 75 always-on cells in all.
 
 .. list-table:: Always-on tree of release 1.0 (tree stage of run ``route-7``)
    :header-rows: 1
@@ -705,8 +705,8 @@ The wire is the half-perimeter of the nets that each level drives.
 In run ``r12-1`` the tree stage estimated the 75 always-on cells at
 1.284 mW at the typical corner. On the final layout ``make power`` gave them
 1.399 mW and the 111 clock gates 0.342 mW at full load. At idle the standard
-cells took 1.679 mW, of which 1.637 mW in the clock network and 0.237 mW in
-the gates, which is 7.2% of the full load of 23.421 mW.
+cells took 1.679 mW, 7.2% of their full load of 23.421 mW. The clock network
+took 1.637 mW of the idle power, 0.237 mW of it in the gates.
 
 In release 1.0 the 30 buffers and 25 delay cells that switch in every cycle
 took an estimated 1.17 mW at the typical corner at the tree stage, and the 111
@@ -852,7 +852,7 @@ tree and its reports, before repair, for trials.
      - +0.042
 
 The run met the insertion aim and missed the skew aim by 5 ps, and its latest
-register lies below ``likelihood_engine.current_gate``. Before the stage's
+register lay below ``likelihood_engine.current_gate``. Before the stage's
 repair the worst setup was -1.006 ns at the enable of ``table_ram0.pin_gate``.
 The run did not measure the clock power at the tree stage. On the final
 layout ``make power`` gave the clock network 6.900 mW at full load, of which
