@@ -417,8 +417,10 @@ covered by ``r12-1`` only where its check ran in that run and passed.
        counts the SRAM clock pins among the sinks at all corners.
        ``make clock_check`` passed in ``r12-1`` with 6,836 sinks, the eight
        SRAMs among them, and a skew of 0.481 ns at the slow corner. The
-       hold before repair at the SRAM inputs did not run in ``r12-1``, so the
-       row is covered only in part. After repair the sign-off's worst hold was
+       clock check script with ``CLOCK_CHECKS`` on ``r12-1``'s tree-stage
+       database (``CTS_STOP=tree``, a session of its own after the run) read
+       the worst hold before repair at the SRAM inputs as -0.758 ns at the
+       slow corner and -0.316 ns at the fast one (``flood_ram1``). After repair the sign-off's worst hold was
        +0.044 ns, at an SRAM input at the fast corner.
    * - 28
      - Tree-stage aim of 2.55 ns and 0.5 ns of skew. Release 1.0's tree
@@ -461,13 +463,14 @@ covered by ``r12-1`` only where its check ran in that run and passed.
        these gates took 41 delay cells at their clock inputs, against 21 in
        ``route-7``, and the worst enable after the stage's repair was
        -0.152 ns (``table_ram2.pin_gate``), against -0.019 ns with release
-       1.1's flow on the same placement. In run ``r12-1`` the clock check
-       script did not run with ``CLOCK_CHECKS``. The tree stage's own report
-       gave -1.006 ns before and -0.028 ns after its repair, both at the
-       enable of ``table_ram0.pin_gate``. The sign-off passed with no setup
+       1.1's flow on the same placement. On ``r12-1``'s tree-stage database
+       (``CTS_STOP=tree``, checked after the run) the clock check script with
+       ``CLOCK_CHECKS`` read the worst enable before repair at the slow corner
+       as -1.006 ns in mode ``func`` (``table_ram0.pin_gate``, release 1.0:
+       -0.994 ns) and +18.656 ns in mode ``shift``; the tree stage's repair
+       left -0.028 ns at the same enable. The sign-off passed with no setup
        below +0.069 ns in mode ``func`` or +17.572 ns in mode ``shift`` at the
-       slow corner, so the row is covered at sign-off and not at the tree
-       stage.
+       slow corner.
    * - 30
      - The record renewed by the release run. ``--release`` holds the main
        figures within 2% of the record, release 1.2's area target of

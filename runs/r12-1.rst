@@ -43,6 +43,19 @@ Times are with other runs beside this one on the machine::
     eco      round 1 routed -0.527 / +0.022 ns, repaired +0.042 / +0.042 ns
              (3,112 nets routed again); round 2 final +0.069 / +0.044 ns
 
+The tree stage was written again alone from this run's placement
+(``CTS_STOP=tree``, the same code) and measured with the clock check script
+and ``CLOCK_CHECKS``, one corner and mode a session, wires estimated from
+the placement::
+
+    corner  insertion (ns)   skew (ns)  worst enable before repair, func / shift (ns)  SRAM input hold before repair (ns)
+    slow    2.115 to 2.470   0.355      -1.006 (table_ram0.pin_gate) / +18.656         -0.758 (flood_ram1)
+    typ     1.475 to 1.814   0.339      +1.445 / +20.368                               -0.464
+    fast    1.095 to 1.416   0.321      +2.067 / +21.462                               -0.316
+
+Release 1.0's tree stage read -0.994 ns at the worst enable and about
+-1.05 and -0.331 ns at the SRAM inputs at the slow and fast corners.
+
 The flow's last reading equals the sign-off's (``make timing_table``)::
 
     mode   corner setup_flow    signoff difference  hold_flow    signoff difference
@@ -187,5 +200,3 @@ What this run did not show
   level was not made.
 - Setup at the slow corner is +0.069 ns, less than release 1.1's +0.196 ns,
   because the repair now works to the sign-off's own figure.
-- The hold before repair at the SRAM pins was not measured in a session of
-  its own on this run.
