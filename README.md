@@ -108,6 +108,9 @@ Open:
 - Tie nets: legalization leaves some tied pins up to about 52 um from their
   tie, beyond the 35 um rule of the sharing step, and most tie nets use
   Metal3 (`place-6`).
+- The sign-off's fanout check reads a worst fanout of 4 and does not see
+  the tie nets, which drive up to eight pins; the flow's own tie check holds
+  them to eight pins of one region (`r12-1`).
 - Setup at the slow corner is +0.069 ns, with the repair rounds working to
   the sign-off's own figure and a setup margin of 0.16 ns.
 - The reset of a flood unit's third pipeline valid bit survives as a mutant.
