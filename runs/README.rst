@@ -309,6 +309,16 @@ are estimated from the placement.
      - 0
      - 0
      - 895,936
+   * - ``r12-1-record``
+     - 2026-12-27
+     - 5025c36
+     - sign-off with ``--record`` on ``r12-1``'s final database
+     - 0.069
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 895,936
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -341,6 +351,8 @@ release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
 ``flood-2``'s, and signed off both; its row gives release 1.1's figures.
 ``r12-1`` is the first full build of release 1.2's flow; its figures are
 the sign-off command's, which passed every group but the record.
+``r12-1-record`` renewed the record from that database (SIGNOFF PASS, record
+not applicable while it is written).
 ``extract-1`` compares the ECO's timing with the
 sign-off's on the final databases of ``release-1.1`` and records two trials
 of the corrected ECO on release 1.0's routed database; its figures are the

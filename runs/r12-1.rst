@@ -79,9 +79,18 @@ Every group passed but ``record``, which still holds release 1.0's figures::
             fail power_mw: 19.551, recorded as 23.563 (within 0.471)
     SIGNOFF FAIL crystal_processor (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
 
-The record is renewed from this database by a sign-off run of its own with
-``--record`` (``r12-1-record``), as the design review's finding on the
-record asks, before any release run.
+The record was renewed from this database by a sign-off run of its own,
+``signoff run signoff/crystal_processor.toml -j 4 --record`` (run
+``r12-1-record``, 4 cores, its DRC 2,655 s), as the design review's finding
+on the record asks, before any release run::
+
+    SIGNOFF PASS crystal_processor: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` now holds release 1.2's figures for the block
+(895,936 um2, 19.551 mW, setup +0.069 ns, hold +0.044 ns, wire 3.493 m,
+34,574 synthesized cells, 28,270 timed endpoints). Its rows of the flood
+window configuration are release 1.1's, which no configuration of the tree
+reads any more.
 
 Project checks
 --------------

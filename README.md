@@ -22,8 +22,9 @@ Its first full build, run `r12-1` (flow at commit 7727d96, sign-off and
 project checks at 87e810a, resumed from the synthesis and placement, not
 clean), met all three targets of release 1.2 and passed every group of the
 sign-off command but `record`, which still held release 1.0's figures, and
-every project check (`runs/r12-1.rst`). The record is renewed from that
-database by a sign-off run of its own with `--record`. Release 1.2 is not
+every project check (`runs/r12-1.rst`). The record was then renewed from that
+database by a sign-off run of its own with `--record` (`r12-1-record`,
+SIGNOFF PASS). Release 1.2 is not
 signed off: the clean release run, `make signoff SIGNOFF_ARGS=--release` in
 a fresh clone with an empty build folder, has not been run.
 
@@ -91,8 +92,8 @@ check passed and the three targets were met. The pending list is empty.
 Open:
 
 - Release 1.2 is not signed off. The sign-off record (`runs/signoff.csv`)
-  is renewed from `r12-1`'s database; the clean release run at the release
-  commit has not been run.
+  holds `r12-1`'s figures (`r12-1-record`); the clean release run at the
+  release commit has not been run.
 - The sign-off's equivalence of RTL and synthesis (`rtl`) rests 558 of
   22,305 compare points, the Anger unit's divider remainders among them, on
   20,000 random cycles, not on a proof (`r12-1`); it compares with
