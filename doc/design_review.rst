@@ -483,8 +483,10 @@ covered by ``r12-1`` only where its check ran in that run and passed.
      - The release run's ``record`` group. In run ``r12-1``, which was not a
        release run, the group failed as the case expects, on the cell area
        (895,940 um2 against 997,870 um2 recorded) and the power (19.551 mW
-       against 23.563 mW). The record has not been renewed, so the row is
-       not covered.
+       against 23.563 mW). Run ``r12-1-record`` then renewed the record
+       from that database with ``--record`` (SIGNOFF PASS), before any
+       release run. The release run's ``record`` group has not yet run, so
+       the row is covered only in part.
    * - 31
      - Hold margins cut to the measured difference between the flow's
        extraction and the sign-off's (0.015 ns). Repair stops short of its
