@@ -142,7 +142,7 @@ needs.
 | `make flood_mutants` | 14 named mutants of the flood energy gate, each of which a bench run must kill |
 | `make release_rebuild RELEASE=1.0` or `RELEASE=1.1` | Extracts the release's commit (release 1.0.1's, 87db7a9, for release 1.0's layout; 2a58098 for release 1.1) with `git archive` into `build/releases/RELEASE/` and runs that commit's `make signoff SIGNOFF_ARGS=--release` there (`RELEASE_SIGNOFF_ARGS` to change); not run in CI |
 | `make power`, `make gating`, `make xcheck`, `make scan_shift` | Power ratios with bench activity, the clock power split and the power by unit, the share of gated flops, the four-state reset check and the scan shift simulation |
-| `make timing_table`, `make cell_growth` | Setup and hold by mode and corner of a routed database, and the cells added from synthesis to the final layout by class |
+| `make timing_table`, `make cell_growth` | Setup and hold by mode and corner of a routed database, one corner a session; with `TABLE_SIGNOFF` set to a sign-off output folder, each beside the sign-off's figure, failing beyond 0.03 ns (`make signoff` runs it so); and the cells added from synthesis to the final layout by class |
 | `make clock_check`, `make layout_check` | Insertion delay and skew at every corner and mode, utilization and the absence of TopMetal2 on the final layout |
 | `make views`, `make pin_check` | The hand-off views of the final layout in `build/crystal_processor/views/`, each read back and checked against the final database, and a check that the LEF keeps release 1.1's outline, pins, pin shapes and pin order (antenna areas aside) as listed in `doc/release_1.1_pins.txt`, which `scripts/lef_pins.py table` wrote from release 1.1's LEF. `make pin_check` runs that check alone, on `PIN_CHECK_LEF` if it is given |
 | `make cases` | Regenerates the bench's stimulus and expected beats from the reference model |
