@@ -289,6 +289,16 @@ are estimated from the placement.
      - 0
      - n/a
      - 812,701
+   * - ``tree-3``
+     - 2026-12-27
+     - 7727d96, trials at 484df41
+     - global route, the present flow and three trials on its first placement
+     - -0.148 (trial 3)
+     - -0.4
+     - n/a
+     - 0
+     - n/a
+     - n/a
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -323,7 +333,10 @@ release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
 trials of the tree stage. ``place-5`` shares the tie cells and ``place-6``
 orders the scan chains by clock gate, both judged at placement against the
 flow of commit a40f8ad; their overflow comes from a global route of the
-placed database outside make. The layout picture ``place-2.png`` shows the
+placed database outside make. ``tree-3`` pulls the registers of each clock gate
+towards the middle of their bank after global placement; its figures are those
+of trial 3, the committed code, after the repair at global route, beside the
+present flow's -0.041 ns on the same first placement. The layout picture ``place-2.png`` shows the
 placement of ``place-2``, ``layout.png`` the final database of
 ``route-7``, and ``layout-1.1.png`` that of release 1.1 (``release-1.1``). ``signoff.csv`` holds the sign-off command's main figures of
 ``route-7``, written by its ``--record`` option.
