@@ -55,13 +55,13 @@ $(BUILD)/floorplan/$(DESIGN).odb: $(BUILD)/floorplan/inputs.sha
 global_place: $(BUILD)/place/global.odb
 place: $(BUILD)/place/$(DESIGN).odb
 
-$(BUILD)/place/global.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/placement.tcl flow/scan.tcl flow/ties.tcl flow/clusters.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/place/global.sha: $(BUILD)/floorplan/$(DESIGN).odb flow/placement.tcl flow/scan.tcl flow/ties.tcl $(SETUP) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/place/global.odb: $(BUILD)/place/global.sha
 	PLACE_STEP=global $(OPENROAD) -log $(@D)/global.log flow/placement.tcl
 
-$(BUILD)/place/inputs.sha: $(BUILD)/place/global.odb flow/placement.tcl flow/scan.tcl flow/ties.tcl flow/clusters.tcl $(SETUP) $(SDC) FORCE
+$(BUILD)/place/inputs.sha: $(BUILD)/place/global.odb flow/placement.tcl flow/scan.tcl flow/ties.tcl $(SETUP) $(SDC) FORCE
 	$(stamp)
 
 $(BUILD)/place/$(DESIGN).odb: $(BUILD)/place/inputs.sha

@@ -1,7 +1,6 @@
 source [file join [file dirname [info script]] setup.tcl]
 source $flow_dir/scan.tcl
 source $flow_dir/ties.tcl
-source $flow_dir/clusters.tcl
 
 set density 0.60
 set step [expr {[info exists ::env(PLACE_STEP)] ? $::env(PLACE_STEP) : "global"}]
@@ -13,7 +12,6 @@ if {$step eq "global"} {
   # timing only weights the nets here, since buffers that the resizer would add
   # join no fence and pile up
   global_placement -timing_driven -keep_resize_below_overflow 0 -routability_driven -density $density
-  cluster_registers $build/place/clusters.rpt
   stitch_scan_chains 8
   share_ties $build/place/global_ties.rpt
 

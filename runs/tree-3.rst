@@ -196,3 +196,12 @@ before repair is 0.069 ns better, so part of the loss may be the repair's own
 variation; no repeat run separated the two. No run went past global route, power
 was estimated from placement parasitics on the tree stage's netlist only, and the
 code of trials 1 and 2 is not in the history.
+
+Decision
+--------
+
+The pull is not adopted. It saves 0.1 mW of the clock network and 3,760 um2 of
+tree, while the three targets of release 1.2 are met without it (``r12-1``),
+and it costs 0.107 ns of setup at global route. The call and the script left
+the flow again in the commit after the merge, so the flow's stage inputs stay
+those of ``r12-1`` and of the release run started at commit ab87348.

@@ -101,6 +101,10 @@ Open:
 - Each gate's registers are not placed together: the large banks span 1,000
   to 1,600 um, so the tree stage's skew (0.355 ns) is just over its aim of
   0.35 ns and routing widened it to 0.481 ns at the slow corner (`r12-1`).
+  Pulling each bank together after global placement (`runs/tree-3.rst`)
+  saved only 0.1 mW and cost 0.107 ns of setup at global route, and is not
+  in the flow; the banks that must stretch are the SRAM pin, read, lane and
+  strip banks, and the bit-sliced descriptor pipeline.
 - 41 delay cells balance the SRAM wrappers' pin and control gates at their
   clock inputs on the always-on tree (21 in release 1.1), so the always-on
   tree takes 1.40 mW. The control gate forms its enable with one OR level
