@@ -485,8 +485,8 @@ covered by ``r12-1`` only where its check ran in that run and passed.
        (895,940 um2 against 997,870 um2 recorded) and the power (19.551 mW
        against 23.563 mW). Run ``r12-1-record`` then renewed the record
        from that database with ``--record`` (SIGNOFF PASS), before any
-       release run. The release run's ``record`` group has not yet run, so
-       the row is covered only in part.
+       release run. In the release run ``release-1.2`` the ``record``
+       group passed, 19 of 19 figures within the record.
    * - 31
      - Hold margins cut to the measured difference between the flow's
        extraction and the sign-off's (0.015 ns). Repair stops short of its

@@ -17,11 +17,12 @@ Release 1.2 is a new implementation of release 1.1's function, for less
 power and area. Nothing changes at the pins: the floorplan places every
 signal pin at its shape in release 1.1's LEF, and ``make views`` holds the
 LEF to release 1.1's outline, pin names, directions, layers, shapes and pin
-order (``make pin_check``; antenna areas may differ). Release 1.2 is not yet
-signed off; the figures below come from its first full build, run ``r12-1``,
-and the release run will replace them.
+order (``make pin_check``; antenna areas may differ). Release 1.2 is commit
+ab87348, built and signed off by run ``release-1.2`` (a clean ``make
+signoff`` with ``--release``), whose layout equals that of its first full
+build, run ``r12-1``, byte for byte.
 
-What changes for the chip, from that run:
+What changes for the chip, from those runs:
 
 - Power at full load at the typical corner is 23.42 mW of standard-cell
   power (release 1.1: 31.97 mW), with idle at 7.2% and quarter rate at 37.2%

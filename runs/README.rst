@@ -329,6 +329,16 @@ are estimated from the placement.
      - 0
      - n/a
      - n/a
+   * - ``release-1.2``
+     - 2026-12-27
+     - ab87348
+     - clean checkout to GDS; ``make signoff`` with ``--release``
+     - 0.069
+     - 0
+     - 0.044
+     - 0
+     - 0
+     - 895,936
 
 The cell area counts every standard cell, fill aside. The figures of
 ``route-1``, ``route-2``, ``route-3``, ``route-6``, ``route-7``, ``eco-2``
@@ -363,6 +373,9 @@ release 1.0's layout, equal to ``route-7``'s, and the ECO on it, equal to
 the sign-off command's, which passed every group but the record.
 ``r12-1-record`` renewed the record from that database (SIGNOFF PASS, record
 not applicable while it is written).
+``release-1.2`` is the clean release run of release 1.2: it built ``r12-1``'s
+databases again byte for byte and gave SIGNOFF PASS with ``--release``; its
+row gives release 1.2's figures.
 ``extract-1`` compares the ECO's timing with the
 sign-off's on the final databases of ``release-1.1`` and records two trials
 of the corrected ECO on release 1.0's routed database; its figures are the

@@ -10,23 +10,22 @@ record per event to the coincidence packetizer. It is one flat hard macro in
 IHP SG13G2 at 140 MHz, with eight 256x64 SRAMs and about 34,600 standard
 cells (47,600 after scan, ties, buffering, the clock tree and repair).
 
-![final layout of run r12-1, release 1.2's first full build](runs/layout-r12-1.png)
+![final layout of release 1.2 (runs r12-1 and release-1.2)](runs/layout-r12-1.png)
 
 ## Targets and results
 
-Release 1.2 is a new implementation of release 1.1's function with release
-1.1's outline, pins, pin shapes and pin order, and with less power and area.
-The tree holds release 1.1's function in its RTL (the flood energy gate,
-bit 31 of each block's register 0), and `make signoff` builds release 1.2.
-Its first full build, run `r12-1` (flow at commit 7727d96, sign-off and
-project checks at 87e810a, resumed from the synthesis and placement, not
-clean), met all three targets of release 1.2 and passed every group of the
-sign-off command but `record`, which still held release 1.0's figures, and
-every project check (`runs/r12-1.rst`). The record was then renewed from that
-database by a sign-off run of its own with `--record` (`r12-1-record`,
-SIGNOFF PASS). Release 1.2 is not
-signed off: the clean release run, `make signoff SIGNOFF_ARGS=--release` in
-a fresh clone with an empty build folder, has not been run.
+Release 1.2 is commit ab87348 (its run record and these documents came
+after it and change no input of a build stage). It is a new implementation
+of release 1.1's function (the flood energy gate, bit 31 of each block's
+register 0, now in the RTL) with release 1.1's outline, pins, pin shapes
+and pin order, and with less power and area. Run `release-1.2`, `make
+signoff THREADS=8 SIGNOFF_ARGS=--release` in a fresh clone at that commit
+with an empty build folder, not resumed, gave SIGNOFF PASS with the record
+renewed beforehand from the same layout (`r12-1-record`), passed every
+project check, and rebuilt the databases of the first full build `r12-1`
+byte for byte (`runs/release-1.2.rst`, `runs/r12-1.rst`). All three targets
+of release 1.2 are met. For the chip, the pins are release 1.1's and the
+views are new (`doc/integration.rst`).
 
 Release 1.1 is commit 2a58098, run `release-1.1`: the flood energy gate made
 as a functional ECO on release 1.0's final database, signed off with
@@ -38,10 +37,10 @@ release_rebuild` (below). Since commit 53cb778 the flow repeats: the same
 commit writes the same netlists and databases, byte for byte, from synthesis
 to the final layout at a fixed thread count.
 
-The table gives release 1.2's figures from run `r12-1` beside release 1.1's
-from run `release-1.1`.
+The table gives release 1.2's figures from run `release-1.2` (equal to
+`r12-1`'s) beside release 1.1's from run `release-1.1`.
 
-| Target | Limit | Release 1.2 (`r12-1`) | Release 1.1 | Source |
+| Target | Limit | Release 1.2 (`release-1.2`) | Release 1.1 | Source |
 |---|---|---|---|---|
 | Standard-cell power at full load, typical corner | at most 29.0 mW (release 1.2) | 23.42 mW | 31.97 mW | `make power`, final netlist and SPEF |
 | Clock network at full load (always-on, gates, gated buffers) | at most 11.5 mW (release 1.2) | 6.90 mW (1.40, 0.34, 5.16) | 14.38 mW (1.27, 0.36, 12.76) | as above |
@@ -85,18 +84,15 @@ sign-off's; the project's checks of power, insertion delay and skew, gated
 flops, four-state reset, scan shift, utilization, TopMetal2, the flow's
 timing against the sign-off's, and the pins against release 1.1's; the
 hand-off views, each checked by `make views`; `make reset_mutants`; release
-1.1, signed off at commit 2a58098 (`release-1.1`); release 1.2's first full
-build `r12-1`, in which every sign-off group but the record and every project
-check passed and the three targets were met. The pending list is empty.
+1.1, signed off at commit 2a58098 (`release-1.1`); release 1.2, signed off
+at commit ab87348 (`release-1.2`, with the record renewed by
+`r12-1-record`), which meets its three targets. The pending list is empty.
 
 Open:
 
-- Release 1.2 is not signed off. The sign-off record (`runs/signoff.csv`)
-  holds `r12-1`'s figures (`r12-1-record`); the clean release run at the
-  release commit has not been run.
 - The sign-off's equivalence of RTL and synthesis (`rtl`) rests 558 of
   22,305 compare points, the Anger unit's divider remainders among them, on
-  20,000 random cycles, not on a proof (`r12-1`); it compares with
+  20,000 random cycles, not on a proof (`release-1.2`); it compares with
   `scan_en` and `test_mode` at 0.
 - Each gate's registers are not placed together: the large banks span 1,000
   to 1,600 um, so the tree stage's skew (0.355 ns) is just over its aim of
@@ -172,10 +168,9 @@ release is judged by `make signoff SIGNOFF_ARGS=--release`, which also
 requires the main figures within 2% of that file; the command refuses
 `--record` and `--release` together.
 
-`make signoff` (about 100 minutes for the layout and 65 for the sign-off
-command and the project's checks at eight threads in `r12-1`, resumed from
-its synthesis and with other runs beside it; 285 minutes in `release-1.1`,
-which built release 1.0's layout and the ECO) needs nothing but a clean checkout: the stages
+`make signoff` (91 minutes at eight threads on up to fifteen cores in
+`release-1.2`: the layout 66, the sign-off command and the project's checks
+25) needs nothing but a clean checkout: the stages
 rerun when the content of their inputs changes, and since commit 53cb778
 synthesis renumbers its generated names in a fixed order, so that the same
 commit gives the same layout (`runs/repeat-1.rst`, `runs/route-8.rst`).
