@@ -1096,7 +1096,7 @@ sign-off within 0.0005 ns at every corner in both modes (commit 69fb6fc). With
 the kit's Liberty, setup at the slow corner in mode ``func`` had read 0.166
 and 0.205 ns worse.
 
-The record of the sign-off's main figures (``runs/signoff.csv``) holds
+The record of the sign-off's main figures (``runs/signoff.csv``) held
 release 1.0's figures for the block, from run ``route-7``. A release sign-off
 requires the figures within 2% of the record, release 1.2 aims at about 7%
 less cell area than release 1.0's 997,869 um2, and the command refuses
@@ -1104,7 +1104,10 @@ less cell area than release 1.0's 997,869 um2, and the command refuses
 written by a separate sign-off run with ``--record`` on release 1.2's
 database, and committed before the clean release run (design review,
 finding 30). In run ``r12-1`` the sign-off's ``record`` group failed on
-these two figures, and every other group passed or did not apply.
+these two figures, and every other group passed or did not apply. Run
+``r12-1-record`` then wrote release 1.2's figures into the record from that
+database, and the clean release run ``release-1.2`` passed the group, 19 of
+19.
 
 .. list-table:: Figures of run ``r12-1`` outside the record of release 1.0
    :header-rows: 1
