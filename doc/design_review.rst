@@ -194,9 +194,9 @@ Findings on the specification
        flops and still hold pattern bits, so the first functional edge writes
        a table word (word 88 of RAM 1 in the shift simulation).
      - moderate
-     - Scan test is left through a reset: ``rst_n`` low for at least three
-       edges while ``test_mode`` is still high. The interface manual and the
-       integration notes state it.
+     - Scan test is left through a reset: ``rst_n`` low, with ``scan_en``
+       low, for at least three edges while ``test_mode`` is still high. The
+       interface manual and the integration notes state it.
      - ``scripts/scan_shift.py`` leaves scan test that way and reads every
        table word back.
 

@@ -306,17 +306,18 @@ that run on the always-on clock, and they are not in a scan chain.
 Scan
 ----
 
-In scan test ``test_mode`` and ``scan_en`` are held high and the eight chains
-between ``scan_in[i]`` and ``scan_out[i]`` are shifted at 25 MHz.
+In scan test ``test_mode`` is held high, and ``scan_en`` is high while the
+chains shift. The eight chains between ``scan_in[i]`` and ``scan_out[i]`` are
+shifted at 25 MHz.
 In ``route-7`` the chains hold 852 or 853 flops each, 6,820 in all, in
 placement order; the three synchronizer flops are on no chain.
 With ``test_mode`` high the SRAMs are never enabled and ``rst_n`` drives the
 reset directly. In functional mode both pins must be held low. A reset must be
-applied while ``test_mode`` falls: ``rst_n`` is held low for at least three
-clock edges while ``test_mode`` is still high and stays low until
-``test_mode`` has fallen, since the SRAM enable registers and the control
-flops still hold pattern bits. Leaving scan test without that reset can write
-one word of each SRAM.
+applied while ``test_mode`` falls: ``rst_n`` must be held low, with
+``scan_en`` low, for at least three clock edges while ``test_mode`` is still
+high, and stay low until ``test_mode`` has fallen, since the SRAM enable
+registers and the control flops still hold pattern bits. Leaving scan test
+without that reset, or with ``scan_en`` high during it, can write SRAM words.
 
 Hand-off views
 --------------

@@ -43,7 +43,7 @@ Ports
      - input
      - 8
      - south
-     - Scan chain inputs
+     - Scan chain inputs, ignored in functional mode
    * - ``scan_out``
      - output
      - 8
@@ -448,7 +448,7 @@ value written by the last earlier write to that address. A flood clear takes
    * - Packet with an unknown type or operation between events
      - Error response in its place in the stream, nothing changes
    * - ``out_ready`` low
-     - Beats wait in the output queue, and ``in_ready`` falls once the queues are full. No beat is lost or repeated
+     - Beats wait in the output queue, and ``in_ready`` falls once the queues are full. The number of packets taken before then is free. No beat is lost or repeated
 
 Reset
 -----
@@ -469,9 +469,9 @@ is sampled low, and edge R the first at which it is sampled high again.
    * - A + 3
      - Every pipeline, queue, flood unit and the configuration unit are cleared, and the registers take their reset values
    * - R + 3
-     - The block leaves reset
-   * - R + 4 and later
-     - ``in_ready`` may rise; the first transfer can take place at R + 4
+     - The block leaves reset, and ``in_ready`` may rise at this edge
+   * - R + 4
+     - The first transfer can take place
 
 An edge may come one cycle later where ``rst_n`` changes within the
 synchronizer's setup window. The minimum reset is ``rst_n`` low for three
@@ -479,20 +479,24 @@ rising edges of ``clk``. The ports close one edge before the logic behind them
 is cleared, so no transfer is accepted into logic in reset, and they open only
 after it has left reset.
 
-Reset drops every accepted packet whose record or response has not been put on
-``out_data``. A record cut between its beats is not completed, and the next
+Reset drops every accepted packet whose record or response has not wholly left
+on ``out_data``. A record cut between its beats is not completed, and the next
 beat after reset is a first beat or a response. Register values return to
 their reset values. SRAM contents are kept. A table or flood write whose packet
-had no response when reset took effect may or may not have been made, and a
-flood increment of a dropped event may or may not have been counted. No other
-word changes.
+had no response when reset took effect may or may not have been made. A flood
+increment of a dropped event may or may not have been counted, and that of
+every other event has been. A flood clear without its response may have
+cleared any part of its map. No other word changes.
 
 In scan test (``test_mode`` high) the synchronizer is bypassed and ``rst_n``
 controls the reset directly, and the SRAM enables are held low. The SRAM
 enable registers are scan flops and hold pattern bits after a shift, so
-``rst_n`` must be held low for at least three clock edges while ``test_mode``
-is still high, and stay low until ``test_mode`` has fallen. Leaving scan test
-without that reset can write one word of each SRAM.
+``rst_n`` must be held low, with ``scan_en`` low, for at least three clock
+edges while ``test_mode`` is still high, and stay low until ``test_mode`` has
+fallen. Leaving scan test without that reset, or with ``scan_en`` high during
+it, can write SRAM words. When ``test_mode`` rises with packets in flight, a
+table or flood write, clear or increment in flight may or may not be made, and
+no other word changes.
 
 Releases
 --------

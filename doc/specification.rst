@@ -138,7 +138,9 @@ of two products under each SRAM before the SRAM's total.
 
 Latency counts from the edge of the input transfer to the edge after which
 ``out_valid`` is high with the record's first beat, with an empty engine and
-``out_ready`` high.
+``out_ready`` high. Zero-sum events and configuration packets are not scanned,
+and their latency is free apart from the ordering rules. A flood clear's
+response leaves at least 256 cycles after its packet.
 
 .. list-table:: Units
    :header-rows: 1
